@@ -1,0 +1,128 @@
+Brixham-HPF design review
+=========================
+
+The architecture plan was reviewed before design work by reviewers who had only the requirements and the plan,
+and a second time by reading the plan against the requirements. Each row gives the failing case, its severity,
+the fix or the reason for none, and the test or run that covers it. Testbench runs are named by their plusargs
+(tb/README.rst lists them). Rows R1 to R5 come from the second reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - With temporal pooling and both streams at full rate, the previous-frame histogram sits in its hold register
+       until late in its slot, so the next center waits and the rate falls to 13 cycles a pixel.
+     - serious
+     - The histogram and its record are copied into a source register in the shift gather during the center's
+       slot, early enough that the hold register is full again at the next slot's start.
+     - ``+test=workload`` (FIGURE cycles_per_pixel at most 10, temporal on), ``+test=temporal`` with random gaps
+   * - O2
+     - A registered-only ``res_ready`` delivers every result twice when ready is held high.
+     - serious
+     - ``res_ready`` pops the output buffer live. Its registered use is the stall (see R1).
+     - ``+test=ready`` (ready tied high, ready toggling every cycle)
+   * - O3
+     - A stall at the edge of a hand-off loses a pixel or writes a frozen result into the output buffer again.
+     - serious
+     - Hold registers are released, and the output buffer written, only in cycles without the stall.
+     - ``+test=stalls`` (ready dropped for 1, 2 and 3 cycles at each of the ten slot phases, temporal on), RTL
+       assertions that hold and source registers are stable while stalled
+   * - O4
+     - Per-frame weights and threshold switch while the previous frame's last centers are still in the pipeline.
+     - serious
+     - The working weight table switches when a frame's first center reaches the control stage, and the threshold
+       travels with each center.
+     - ``+test=settings`` (writes in mid-frame with back-to-back frames)
+   * - L1
+     - A core reset in mid-traffic misaligns both streams for good, because the neighbors are not reset.
+     - serious
+     - After a core reset, and whenever a frame's expected first beat lacks sof, each ingest discards beats until
+       one with sof.
+     - ``+test=resets`` (rst_n at minimum length after each beat 0 to 6 and between pixels), ``+test=resync``
+   * - L2
+     - AHB inputs captured in plain boundary flops cannot answer the data phase.
+     - serious
+     - The address phase is decoded into data-phase registers, and ``hreadyout`` rests high.
+     - ``+test=ahb`` with the AHB-Lite protocol checker, which runs in every run
+   * - L3
+     - The next frame overwrites the last rows when the height is not a multiple of 3.
+     - serious
+     - The row slot is the running row count modulo 3, never cleared at a frame start.
+     - ``+test=heights`` (H = 4, 5 and 121, W = 3 and 160, back to back), RTL assertion that no write hits a pixel
+       that a center still reads
+   * - L4
+     - The first AHB access after a fabric reset is dropped behind a reset synchronizer.
+     - serious
+     - The slave's flops take ``hresetn`` directly, timed for recovery and removal on ``hclk``.
+     - ``+test=resets`` (read and write in the first cycle after ``hresetn`` rises)
+   * - L5
+     - A core reset drops image-bus beats.
+     - serious
+     - The two image stages, valid included, have no reset.
+     - image-bus check in every run, with ``rst_n`` pulsed in ``+test=resets``
+   * - B1
+     - The cell ceiling was read as 48,000 cells including ABC's buffers.
+     - answered
+     - The locked ``cells`` is 64,000, and the size check counts cells without buffers and ties, up to 1.5 times
+       that. Cells are counted without ABC's buffers, also for the LANES decision.
+     - ``signoff run signoff/hpf.toml --only size`` on the first full-size synthesis
+   * - B2
+     - The lanes were estimated about 40% low, because the kit has no full-adder cell.
+     - minor
+     - The unit table was corrected and the 16-lane case written into the plan.
+     - per-module cell report of the first full-size synthesis (runs/)
+   * - B3
+     - The channel mouths had too little routing margin at a width of 90 um.
+     - minor
+     - Channels of about 120 um, with Metal5 over the neighboring SRAMs as extra capacity.
+     - trial global route, overflow in the gcells of the four mouths (runs/)
+   * - B4
+     - The SRAM read margin is about 1.0 ns, and a separate macro clock tree can part by more.
+     - minor
+     - Each SRAM's clock pin hangs on the branch of its own capture bank's clock gate.
+     - slow-corner setup through A_DOUT of all eight SRAMs in the sign-off run
+   * - B5
+     - The SRAM power was 13% low, because writes were left out.
+     - minor
+     - Corrected to 64 mW, with about 40 mW for the logic until the first power run.
+     - power_mw and macro_power_mw of the sign-off workload
+   * - R1
+     - A receiver that waits for ``res_valid`` before raising ``res_ready`` hangs the block, because a stall taken
+       from ``res_ready`` alone freezes the pipeline while the output buffer is empty.
+     - serious
+     - The stall is registered from ``res_valid`` and not ``res_ready``, so it comes only while a result waits.
+     - ``+test=ready`` (receiver that waits for valid)
+   * - R2
+     - After a core reset or a resynchronization of one stream, the two streams can stay paired one frame apart
+       for good, with no error.
+     - serious
+     - Both streams carry a 4-bit frame number with sof. A frame pairs only with the companion of its own number,
+       an older companion is discarded, and a newer one makes the frame run without temporal pooling.
+     - ``+test=pairing``, ``+test=resets``
+   * - R3
+     - A FRAME_SIZE write between the two ingests' frame starts makes them count the same frame with different
+       sizes, and the streams stay misaligned.
+     - serious
+     - The size and temporal setting are sampled once, at the sensor's first beat, into a frame descriptor that both
+       ingests use.
+     - ``+test=settings``
+   * - R4
+     - The use of the previous-frame stream for a frame without temporal pooling was not defined, so a left-over
+       companion shifts every later frame.
+     - serious
+     - The DMA sends companion frames only for frames with temporal pooling, and other frames neither wait for nor
+       take previous-frame histograms. A stale companion is discarded by its frame number.
+     - ``+test=pairing``
+   * - R5
+     - A reset on one side of the register handshake clears address, data or read data that the other side is
+       about to use, so a partly cleared word can be written or a read returns 0 with OKAY.
+     - serious
+     - The address, direction, write-data and read-data holding registers have no reset and load only when a
+       transfer opens or a read executes. The minimum reset lengths cover the synchronizers and the return to idle.
+     - ``+test=resets`` (each reset in each cycle of a register transfer)

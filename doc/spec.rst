@@ -1,0 +1,283 @@
+Brixham-HPF specification
+=========================
+
+Brixham-HPF pools the time-of-flight histograms of a 160 x 120 flash-lidar sensor. For every pixel it adds the
+shifted and weighted histograms of the pixel's 3 x 3 neighborhood and of the same pixel in the previous frame,
+finds the peak of the sum and sends one 48-bit result. The block ``hpf`` is hardened flat on IHP SG13G2 and
+closed at 115 MHz at the slow corner (1.08 V, 125 C). Eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs hold the line
+buffer. The ports, registers and responses are given in the interface description, and this page describes how
+the block works.
+
+Function
+--------
+
+A histogram has 32 bins of 14-bit saturating counts. For each histogram the ingest computes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - value
+     - definition
+   * - peak p
+     - the lowest index among equal maxima
+   * - P
+     - the count at p
+   * - S
+     - the sum of all 32 bins (19 bits)
+   * - B
+     - (S - P) >> 5, the background
+   * - class
+     - 0 when P <= B, otherwise min(15, L(P) - L(B))
+   * - saturated
+     - one of the bins equals 16383
+
+L(v) is twice the position of the leading one of v + 1, plus the bit just below that one (0 when v + 1 is 1).
+For example L(0) = 0, L(2) = 3 and L(16383) = 28. No divider is needed.
+
+The pixel's record is its offset, p, class and saturated flag (22 bits). Each center c at (x, y) takes ten
+sources: s0 is the center itself, s1 to s8 are the neighbors (x-1, y-1), (x, y-1), (x+1, y-1), (x-1, y),
+(x+1, y), (x-1, y+1), (x, y+1) and (x+1, y+1), and s9 is the same pixel of the previous frame. For a source s:
+
+* the shift is p_s - p_c,
+* the distance is (offset_s + p_s) - (offset_c + p_c),
+* the weight is WEIGHT[(class_s - class_c) mod 32], a 5-bit value in sixteenths,
+* the weight is 0 instead when the shift or the distance is more than 15 in magnitude, when the source lies
+  outside the frame, or when s9 is taken and the frame runs without temporal pooling.
+
+Bin j of the shifted source is bin j + shift of the source, or 0 when j + shift lies outside 0 to 31, so the
+source's peak lands on the center's. The ten products of count and weight are summed exactly into 23-bit bins.
+The largest possible sum is 10 x 16383 x 31 = 5,078,730, which is below 2^23. The detector takes the lowest
+index k of the largest sum V, and sets detected when V is at least THRESHOLD. The result word is given in the
+interface description.
+
+A weight of 0 forces its product to 0 by masking, so SRAM words that were never written never reach a sum.
+
+The reference model (model/hpf_model.py) implements this section and the frame rules below bit for bit. It writes
+the test cases in tests/cases.
+
+Frames
+------
+
+A frame is W x H pixels, with W from 3 to 160 and H from 3 to 4095. The sensor ingest samples FRAME_SIZE,
+TEMPORAL_EN and the frame number when it takes the frame's first beat, and stores them as a frame descriptor.
+Two descriptors are kept, one for the frame whose centers are running and one for the frame being written.
+The previous-frame ingest counts companion histograms against the same descriptor, so a FRAME_SIZE write cannot
+make the two ingests disagree about a frame.
+
+Weights and the threshold are taken when the frame's first center reaches the control stage. The working weight
+table switches then, and the threshold travels down the pipeline with each center, so the last centers of a
+frame still use their own frame's values while the next frame starts.
+
+The previous-frame stream is paired with the sensor frames by frame number, as the interface description gives.
+After a core reset, or a resynchronization that skips a frame on one stream, the streams are paired again at the
+next frame that both of them start, and a companion frame that is too old is discarded.
+
+Architecture
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - unit
+     - function
+   * - ``hpf_ingest``, ``hpf_peak_finder``
+     - beat assembly, hold register and record for both streams, frame synchronization, frame descriptors,
+       previous-frame pairing
+   * - ``hpf_line_buffer``
+     - slot sequencer, the eight SRAMs behind ``hpf_sram``, capture registers
+   * - ``hpf_shift_gather``
+     - source multiplexer, previous-frame source register, control stage, two-stage 448-bit shifter
+   * - ``hpf_weight_table``
+     - working weight table, 32 entries of 5 bits
+   * - ``hpf_lane``
+     - one bin: 14 x 5 multiply and 23-bit accumulate, 32 instances
+   * - ``hpf_detector``
+     - lane control, argmax, threshold, result word, output buffer, the stall register
+   * - ``hpf_ahb_regs``
+     - AHB-Lite slave, request and acknowledge handshake, registers
+   * - ``hpf_image_pipe``
+     - two unreset stages of the image bus
+   * - ``hpf_sram``, ``hpf_clock_gate``, ``hpf_sync``, ``hpf_reset_sync``
+     - wrappers of the SRAM, the clock gate cell, the two-flop synchronizer and the reset synchronizer
+
+Line buffer
+~~~~~~~~~~~
+
+Seven SRAMs hold three sensor rows of 160 histograms side by side, one beat each, and the eighth holds the
+records. The address of a pixel is slot x 160 + x, so 480 of the 512 words are used. The row slot is the running
+count of rows written, modulo 3. It is cleared by reset and never at a frame start, because with a height that is
+not a multiple of 3 the next frame's first row would otherwise overwrite rows that the last centers still read.
+
+Each center takes a slot of ten cycles, which is the nine reads and one write of the single-port banks. The write
+stores the newest pixel in all eight SRAMs at once. The nine reads fetch the center first, then its eight
+neighbors, each as a full 448-bit histogram and its record. A neighbor outside the frame is not read, and its
+weight is 0. The previous-frame histogram enters the shifter in the cycle after the ninth read, so the lanes take
+one source every cycle. A slot that has a write but no center takes one cycle, which fills the buffer quickly.
+
+A center runs once all its in-frame neighbors are written and, with temporal pooling, its previous-frame
+histogram is held. A pixel is written once no center still needs the pixel that it overwrites, which in the
+running row count is the center one column to the right, two rows up. Both rules point back in raster order, so
+they cannot deadlock, and the last row of a frame drains without further input.
+
+Throughput
+~~~~~~~~~~
+
+The steady rate is one pixel every ten cycles, or 11.5 Mpixel/s at 115 MHz, against the sensor's peak of
+4.8 Mpixel/s (160 x 120 at 250 frames/s). In the steady state each slot writes one pixel and runs one center.
+The write pointer leads the centers by one row and two pixels, and that lead carries across frame boundaries, so
+a frame boundary costs no slot. The ingest keeps an assembly register and a hold register for each stream, so the
+next histogram arrives while the last waits for its slot, and a released hold register is valid again within
+four cycles.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - stage
+     - work
+   * - read
+     - SRAM address and enables registered
+   * - capture
+     - SRAM outputs into registers at the SRAM pins, with no logic in between
+   * - control
+     - shift, distance, gate and weight lookup against the center's record, registered one cycle earlier;
+       source multiplexer
+   * - shift A, shift B
+     - barrel shifter over 448 bits, range -15 to +15, in two stages
+   * - multiply
+     - 14 x 5 product for each lane
+   * - accumulate
+     - 23-bit add in one cycle, the first source of a center loads instead of adding
+   * - detect
+     - argmax over 32 sums in pipelined stages, threshold, result word
+   * - output
+     - two-entry buffer to ``res_*``
+
+The SRAM clock-to-output is 6.4 to 6.7 ns at the slow corner, so its outputs feed only the capture registers.
+With the 5% derate, 260 ps of uncertainty and the scan flop's setup, about 1.0 ns is left for the wire and for
+any lateness of the SRAM clock against the capture registers' clock.
+
+Stall and broadcast
+~~~~~~~~~~~~~~~~~~~
+
+The register ``stall`` is set in the cycle after ``res_valid`` is high while ``res_ready`` is low. It freezes
+every pipeline register, accumulator, the sequencer and the SRAM enables in that cycle. A stall therefore comes
+only while a result is waiting, and the first result leaves whatever the receiver does with ``res_ready``.
+Results come at least ten cycles apart, so the buffer never holds more than two. A hold register is released,
+and the output buffer written, only in a cycle without the stall, so no histogram or result is lost or repeated
+at the edges of a stall. The ingests keep taking beats while they have room, and the image bus never stalls.
+
+Register banks sit behind clock gates whose enables include the stall, so the stall drives about 150 gate
+enables and the eight SRAM enables rather than thousands of flop enables. The control stage's shift select
+(``bcast_shift``) reaches all 448 shifter bits, and the weight (``bcast_weight``) reaches all 32 lanes. These nets
+keep their names so that the hand-off report can give their slack and transition.
+
+Registers and clock domains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AHB-Lite slave runs on ``hclk``. Its flops take ``hresetn`` directly, so the first transfer after the release
+is answered. Every register lives in the core domain. The slave reaches it over a four-phase request and
+acknowledge handshake, each direction through a two-flop synchronizer. Address, direction and write data are
+held in registers without reset, loaded only when a transfer opens, and the core's read data register is also
+without reset, loaded only when the core executes a read. A reset on one side therefore never lets the other side
+act on half-cleared data. The core acts on a rising request only after it has seen the request low since its
+own reset, so a request left high across a core reset is never carried out. A synchronized copy of the core reset
+lets the slave answer ERROR while the core is in reset.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - clock
+     - port
+     - period
+     - loads
+   * - ``core_clk``
+     - ``clk``
+     - 8.695 ns
+     - about 6,700 flops, 150 clock gates and the eight SRAMs, entering at the south edge
+   * - ``hclk``
+     - ``hclk``
+     - 20 ns
+     - about 150 flops near the AHB-Lite pins
+
+The clocks are asynchronous. Only the handshake signals and the reset synchronizers cross between them. Each SRAM's
+clock pin hangs on the same branch as its own capture bank's clock gate, so that the SRAM clock and the capture
+clock share the tree down to that gate. A separate macro tree could part from the register tree by over a
+nanosecond against the 1.0 ns read margin.
+
+``rst_n`` reaches the core through ``hpf_reset_sync``, which asserts at once and releases after two ``clk`` edges.
+The core never uses ``hresetn``. In scan mode both reset synchronizers are bypassed.
+
+Scan and test
+-------------
+
+Every flop is a scan flop. There are 17 chains, 16 on ``core_clk`` and one on ``hclk``, stitched by placement.
+No chain ends on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind ``hpf_clock_gate``,
+with ``scan_en`` on their test enable. In the shift mode both clocks run at 40 ns, ``scan_mode`` bypasses the
+reset synchronizers and the SRAM enables are held low.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle whose core holds the synthesized cells, counted with scan flops, and the eight
+SRAMs at 52% utilization. Each SRAM is 784.48 x 191.34 um (150,102 um2), so the SRAMs take 1.20 mm2. About
+0.66 mm2 of cells gives a core near 2,320 x 1,545 um. The outline is fixed at RTL freeze from the first
+synthesis and never grows.
+
+The SRAMs stay unrotated, because their power pins are vertical Metal4 rails that the horizontal Metal5 straps
+must cross. They form two columns flush with the north, west and east core edges, SRAMs 0 to 3 on the west and
+4 to 6 with the record SRAM on the east. In each column two pairs face each other pin to pin (upper SRAM R0,
+lower MX) across a channel of about 120 um, which holds the capture registers, the ties and the hold buffers.
+A gap of about 100 um between the pairs carries the image bus, so each column is 4 x 191.34 + 2 x 120 + 100, about
+1,105 um tall. The channels open into the spine between the columns, about 750 um wide, which holds the shift
+gather, the source control, the weight table and the stall and broadcast drivers. The band south of the
+columns, about 440 um tall, holds the ingest on the west, the lanes below the spine in bin order, the detector
+and output buffer on the east and the AHB-Lite slave at the south edge.
+
+About 280 nets leave each channel at its mouth, on Metal3 and on Metal5, which also runs over the neighboring
+SRAM. The 448-bit read thus runs along the channels into the spine, and the image bus crosses the spine on
+Metal5 and Metal3 at the gap's latitude, with stage one in the west gap and stage two in the east gap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - edge
+     - pins
+   * - west
+     - ``sen_*`` and ``prv_*`` on the band's part, ``img_in_*`` at the gap's latitude
+   * - east
+     - ``res_*`` on the band's part, ``img_out_*`` at the gap's latitude
+   * - south
+     - AHB-Lite, ``clk``, ``hclk``, ``rst_n``, ``hresetn`` and the scan ports
+
+Signals route on Metal1 to Metal5. The block grid uses Metal1 rails, Metal5 straps, densest over the SRAMs where
+they cross the SRAM rails, and TopMetal1 straps, which are the block's power pins. TopMetal2 is left to the chip.
+Static IR drop must stay within 3% on each rail.
+
+Power
+-----
+
+The SRAMs take about 69 pJ a read and 80 pJ a write at the typical corner. At full rate each SRAM makes nine reads
+and one write in ten cycles, so the eight take 8 x 115 MHz x (0.9 x 68.9 + 0.1 x 80.0) pJ, about 64 mW. The logic
+and clock are estimated at about 40 mW until the first power run on the sign-off workload.
+
+Verification
+------------
+
+The testbench (tb/hpf_tb.sv) is self-checking. It reads the stimulus and expected results that the model writes
+into tests/cases and checks every result bit-exact and in order, under random input gaps and random
+backpressure. The workload run streams full-rate frames with temporal pooling and no backpressure, and prints
+``FIGURE cycles_per_pixel``, the cycles between the first and last result divided by the results less one. The
+specification's goal is at most 10. Resets are tested alone, together, at their minimum length, in mid-traffic,
+from random start states, in each cycle of a register transfer and with an access in the first cycle after each
+reset ends.
