@@ -19,24 +19,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "hclk", "period_ns": 20, "target_ns": 20}
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20,
+      "target_ns": 20
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "hpf_tb",
-    "files": ["tb/hpf_tb.sv", "tb/hpf_ahb_checker.sv", "tb/hpf_image_checker.sv"],
+    "files": [
+      "tb/hpf_ahb_checker.sv",
+      "tb/hpf_image_checker.sv",
+      "tb/hpf_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "plusargs": [
+      "+test=basic +seed=1",
+      "+test=workload",
+      "+test=stalls +seed=2",
+      "+test=ready +seed=3",
+      "+test=temporal +seed=4",
+      "+test=heights +seed=5",
+      "+test=settings +seed=6",
+      "+test=pairing +seed=7",
+      "+test=resync +seed=8",
+      "+test=mixed +seed=9",
+      "+test=resets +seed=10",
+      "+test=ahb +seed=11"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/hpf_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/hpf_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_pixel", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/hpf_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_pixel",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
