@@ -25,12 +25,12 @@ the fix or the reason for none, and the test or run that covers it. Testbench ru
    * - O2
      - A registered-only ``res_ready`` delivers every result twice when ready is held high.
      - serious
-     - ``res_ready`` pops the output buffer live. Its registered use is the stall (see R1).
+     - ``res_ready`` empties the output register live. Its registered use is the stall (see R1).
      - ``+test=ready`` (ready tied high, ready toggling every cycle)
    * - O3
      - A stall at the edge of a hand-off loses a pixel or writes a frozen result into the output buffer again.
      - serious
-     - Hold registers are released, and the output buffer written, only in cycles without the stall.
+     - Hold registers are released, and the output register written, only in cycles without the stall.
      - ``+test=stalls`` (ready dropped for 1, 2 and 3 cycles at each of the ten slot phases, temporal on), RTL
        assertions that hold and source registers are stable while stalled
    * - O4
@@ -97,6 +97,8 @@ the fix or the reason for none, and the test or run that covers it. Testbench ru
        from ``res_ready`` alone freezes the pipeline while the output buffer is empty.
      - serious
      - The stall is registered from ``res_valid`` and not ``res_ready``, so it comes only while a result waits.
+       With that stall one output register is enough, shown by a proof that no result is written into a full
+       register when results are never written in consecutive cycles without stall.
      - ``+test=ready`` (receiver that waits for valid)
    * - R2
      - After a core reset or a resynchronization of one stream, the two streams can stay paired one frame apart

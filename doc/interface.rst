@@ -149,7 +149,7 @@ must send companion frames only for frames that run with temporal pooling.
 has no room. The ingest takes one beat a cycle while it has room for a histogram in assembly and one in its hold
 register. At the start of a frame the sensor ingest also waits for a free frame descriptor (two are kept).
 
-``res_ready`` is used in the cycle of the transfer to pop the two-entry output buffer. The block stalls its
+``res_ready`` is used in the cycle of the transfer to empty the output register. The block stalls its
 pipeline for one cycle after each cycle in which ``res_valid`` is high and ``res_ready`` is low. A receiver may
 wait for ``res_valid`` before it raises ``res_ready``.
 
@@ -325,7 +325,7 @@ Requests that meet
      - the bit stays set
    * - register write while a frame is running
      - used from the next frame, as listed under Registers
-   * - output buffer full and ``res_ready`` low
+   * - result waiting and ``res_ready`` low
      - the pipeline stalls, no result is lost or repeated
    * - hold register full and the pipeline stalled
      - the hold register keeps its histogram until a cycle without stall

@@ -94,7 +94,7 @@ Architecture
    * - ``hpf_lane``
      - one bin: 14 x 5 multiply and 23-bit accumulate, 32 instances
    * - ``hpf_detector``
-     - lane control, argmax, threshold, result word, output buffer, the stall register
+     - lane control, argmax, threshold, result word, output register, the stall register
    * - ``hpf_ahb_regs``
      - AHB-Lite slave, request and acknowledge handshake, registers
    * - ``hpf_image_pipe``
@@ -156,7 +156,7 @@ Pipeline
    * - detect
      - argmax over 32 sums in pipelined stages, threshold, result word
    * - output
-     - two-entry buffer to ``res_*``
+     - output register to ``res_*``
 
 The SRAM clock-to-output is 6.4 to 6.7 ns at the slow corner, so its outputs feed only the capture registers.
 With the 5% derate, 260 ps of uncertainty and the scan flop's setup, about 1.0 ns is left for the wire and for
@@ -168,8 +168,10 @@ Stall and broadcast
 The register ``stall`` is set in the cycle after ``res_valid`` is high while ``res_ready`` is low. It freezes
 every pipeline register, accumulator, the sequencer and the SRAM enables in that cycle. A stall therefore comes
 only while a result is waiting, and the first result leaves whatever the receiver does with ``res_ready``.
-Results come at least ten cycles apart, so the buffer never holds more than two. A hold register is released,
-and the output buffer written, only in a cycle without the stall, so no histogram or result is lost or repeated
+A result is written into the output register only in a cycle without the stall. In that cycle the register was
+either empty or emptied by the receiver one cycle before, and results come at least ten cycles apart, so one
+register is enough where the plan had a buffer of two entries. A hold register is released only in a cycle
+without the stall, so no histogram or result is lost or repeated
 at the edges of a stall. The ingests keep taking beats while they have room, and the image bus never stalls.
 
 Register banks sit behind clock gates whose enables include the stall, so the stall drives about 150 gate
@@ -241,7 +243,7 @@ A gap of about 100 um between the pairs carries the image bus, so each column is
 1,105 um tall. The channels open into the spine between the columns, about 750 um wide, which holds the shift
 gather, the source control, the weight table and the stall and broadcast drivers. The band south of the
 columns, about 440 um tall, holds the ingest on the west, the lanes below the spine in bin order, the detector
-and output buffer on the east and the AHB-Lite slave at the south edge.
+and output register on the east and the AHB-Lite slave at the south edge.
 
 About 280 nets leave each channel at its mouth, on Metal3 and on Metal5, which also runs over the neighboring
 SRAM. The 448-bit read thus runs along the channels into the spine, and the image bus crosses the spine on

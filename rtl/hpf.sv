@@ -92,6 +92,7 @@ module hpf
   logic                       center_row_last;
   logic                       center_frame_last;
   logic                       weight_load;
+  logic                       source_phase;
 
   logic                       gather_valid;
   logic                       gather_first;
@@ -102,7 +103,7 @@ module hpf
 
   logic                       stall;
   logic                       lane_multiply_enable;
-  logic                       lane_accumulate_enable;
+  logic [SOURCE_CYCLES-1:0]   lane_accumulate_enable;
   logic                       lane_load;
   logic [BINS-1:0][SUM_W-1:0] lane_sums;
 
@@ -216,7 +217,8 @@ module hpf
     .center_frame_first (center_frame_first),
     .center_row_last    (center_row_last),
     .center_frame_last  (center_frame_last),
-    .weight_load        (weight_load)
+    .weight_load        (weight_load),
+    .source_phase       (source_phase)
   );
 
   // shift gather and weight table
@@ -225,6 +227,7 @@ module hpf
     .core_rst_n         (core_rst_n),
     .stall              (stall),
     .scan_en            (scan_en),
+    .source_phase       (source_phase),
     .cfg_weight         (cfg_weight),
     .cfg_threshold      (cfg_threshold),
     .prv_hold_hist      (prv_hold_hist),
@@ -248,23 +251,26 @@ module hpf
     .gather_meta        (gather_meta)
   );
 
-  // Stop elaboration for a lane count other than one per bin, because a 16-lane build also needs
-  // lanes with two accumulators and a half select in the shift gather.
-  if (LANES != BINS) begin : g_lanes_check
-    $error("hpf: LANES must equal BINS");
-  end
-
-  // weighted-accumulate lanes
+  // Lane i takes bin i and, with two cycles a source, bin i + LANES in the second cycle
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [SOURCE_CYCLES-1:0][COUNT_W-1:0] half_bins;
+    logic [SOURCE_CYCLES-1:0][SUM_W-1:0]   half_sums;
+
+    for (genvar h = 0; h < SOURCE_CYCLES; h++) begin : g_half
+      assign half_bins[h] = gather_bins[(h*LANES + lane)*COUNT_W +: COUNT_W];
+      assign lane_sums[h*LANES + lane] = half_sums[h];
+    end
+
     hpf_lane u_lane (
       .clk               (clk),
       .scan_en           (scan_en),
       .multiply_enable   (lane_multiply_enable),
       .accumulate_enable (lane_accumulate_enable),
       .load              (lane_load),
-      .bin               (gather_bins[lane*COUNT_W +: COUNT_W]),
+      .half              (source_phase),
+      .bin               (half_bins),
       .weight            (bcast_weight),
-      .sum               (lane_sums[lane])
+      .sum               (half_sums)
     );
   end
 
@@ -277,6 +283,7 @@ module hpf
     .gather_first           (gather_first),
     .gather_last            (gather_last),
     .gather_meta            (gather_meta),
+    .source_phase           (source_phase),
     .lane_multiply_enable   (lane_multiply_enable),
     .lane_accumulate_enable (lane_accumulate_enable),
     .lane_load              (lane_load),
@@ -299,7 +306,7 @@ module hpf
     .img_out_data  (img_out_data)
   );
 
-  // Tie the scan outputs low; the flow stitches the chains and drives them.
+  // Tie the scan outputs low. The flow stitches the chains and drives them.
   assign scan_out = '0;
 
 endmodule

@@ -11,9 +11,13 @@ module hpf_detector
   input  logic                           gather_first,
   input  logic                           gather_last,
   input  meta_t                          gather_meta,
+  // source_phase is unused with one cycle a source
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                           source_phase,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic                           lane_multiply_enable,
-  output logic                           lane_accumulate_enable,
+  output logic [SOURCE_CYCLES-1:0]       lane_accumulate_enable,
   output logic                           lane_load,
   input  logic [BINS-1:0][SUM_W-1:0]     lane_sums,
 
@@ -36,6 +40,8 @@ module hpf_detector
   logic                 multiply_valid;
   logic                 multiply_first;
   logic                 multiply_last;
+  logic                 multiply_half;
+  logic                 multiply_complete;
   logic                 sums_complete;
 
   logic                 meta_clk;
@@ -87,16 +93,37 @@ module hpf_detector
       multiply_valid <= gather_valid;
       multiply_first <= gather_first;
       multiply_last <= gather_valid && gather_last;
-      sums_complete <= multiply_valid && multiply_last;
+      sums_complete <= multiply_valid && multiply_last && multiply_complete;
     end
   end
 
+  // Follow the source phase into the accumulate stage. The sums are complete after the upper half of
+  // the last source.
+  if (SOURCE_CYCLES == 2) begin : g_source_phase
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        multiply_half <= 1'b1;
+      end else if (!stall) begin
+        multiply_half <= source_phase;
+      end
+    end
+
+    assign multiply_complete = multiply_half;
+  end else begin : g_source_single
+    assign multiply_half = 1'b0;
+    assign multiply_complete = 1'b1;
+  end
+
   assign lane_multiply_enable = gather_valid && !stall;
-  assign lane_accumulate_enable = multiply_valid && !stall;
   assign lane_load = multiply_first;
 
+  for (genvar h = 0; h < SOURCE_CYCLES; h++) begin : g_accumulate_enable
+    assign lane_accumulate_enable[h] = multiply_valid && !stall && multiply_half == 1'(h);
+  end
+
   // Hold the center's data in one register from its last source to its result. The next center's
-  // last source comes ten cycles later at the earliest, after the result has taken the data.
+  // last source comes one slot (10 or 20 cycles) later at the earliest, after the result has taken
+  // the data.
   hpf_clock_gate u_meta_gate (
     .clk         (clk),
     .enable      (gather_valid && gather_last && !stall),

@@ -38,7 +38,8 @@ module hpf_line_buffer
   output logic                center_frame_first,
   output logic                center_row_last,
   output logic                center_frame_last,
-  output logic                weight_load
+  output logic                weight_load,
+  output logic                source_phase
 );
 
   localparam int BANKS = BEATS + 1;
@@ -133,6 +134,9 @@ module hpf_line_buffer
   logic                next_prv;
   logic                next_in_frame;
 
+  // source steps
+  logic                advance;
+
   // clocks and SRAM ports
   logic                control_clk;
   logic                capture_enable;
@@ -140,6 +144,26 @@ module hpf_line_buffer
   logic                sram_enable;
   logic [63:0]         write_data [BANKS];
   logic [63:0]         read_data [BANKS];
+
+  // Step the sequencer once per source. With two cycles a source, the registers of this unit and of
+  // the shift gather load only in the second cycle, and each source stays at the lanes for two cycles.
+  // The phase resets to the second cycle to keep the gated clocks running during reset, because a
+  // two-state simulator applies an asynchronous reset only at a clock edge when the reset shows no
+  // falling edge of its own.
+  if (SOURCE_CYCLES == 2) begin : g_source_phase
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        source_phase <= 1'b1;
+      end else if (!stall) begin
+        source_phase <= !source_phase;
+      end
+    end
+
+    assign advance = source_phase && !stall;
+  end else begin : g_source_single
+    assign source_phase = 1'b0;
+    assign advance = !stall;
+  end
 
   // Decide a slot when idle or in the last phase
   assign decide = !busy || phase == LAST_PHASE;
@@ -258,10 +282,10 @@ module hpf_line_buffer
     end
   end
 
-  // Gate the control registers with the stall
+  // Gate the control registers with the source step
   hpf_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (!stall),
+    .enable      (advance),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
@@ -416,16 +440,16 @@ module hpf_line_buffer
     if (!core_rst_n) begin
       frame_pop <= 1'b0;
     end else begin
-      frame_pop <= center_go && !center_right && !center_down && !stall;
+      frame_pop <= center_go && !center_right && !center_down && advance;
     end
   end
 
   // Release the sensor hold as the SRAMs take the write
-  assign sen_hold_release = write_access && !stall;
+  assign sen_hold_release = write_access && advance;
 
   // Copy the previous-frame hold and load the weights in phase 2
-  assign prv_hold_release = busy && phase == 4'd2 && slot_temporal && !stall;
-  assign weight_load = busy && phase == 4'd2 && !slot_left && !slot_up && !stall;
+  assign prv_hold_release = busy && phase == 4'd2 && slot_temporal && advance;
+  assign weight_load = busy && phase == 4'd2 && !slot_left && !slot_up && advance;
 
   // Describe the center while its s0 is captured
   assign center_frame_first = !slot_left && !slot_up;
@@ -433,7 +457,7 @@ module hpf_line_buffer
   assign center_frame_last = !slot_right && !slot_down;
 
   // SRAM banks
-  assign sram_enable = access && !stall && !scan_mode;
+  assign sram_enable = access && advance && !scan_mode;
 
   for (genvar beat = 0; beat < BEATS; beat++) begin : g_write_data
     assign write_data[beat] = sen_hold_hist[64*beat +: 64];
@@ -459,7 +483,7 @@ module hpf_line_buffer
   end
 
   // Capture the SRAM outputs at the pins
-  assign capture_enable = data_sram && !stall;
+  assign capture_enable = data_sram && advance;
 
   for (genvar beat = 0; beat < BEATS; beat++) begin : g_capture
     logic [63:0] capture_data;
@@ -480,20 +504,20 @@ module hpf_line_buffer
                          || (row_lead == 2'd3 && write_col < frame_width && ({1'b0, write_col} + 9'd1 >= {1'b0, center_col} || center_down));
 
   // Writes never overwrite a pixel that is still to be read
-  assert property (@(posedge clk) disable iff (!core_rst_n) !(write_go && !stall && frame_valid && overwrite_needed));
+  assert property (@(posedge clk) disable iff (!core_rst_n) !(write_go && advance && frame_valid && overwrite_needed));
 
   // Row lead stays within 0..3
-  assert property (@(posedge clk) disable iff (!core_rst_n) stall || !(row_lead == 2'd3 && lead_up && !lead_down));
-  assert property (@(posedge clk) disable iff (!core_rst_n) stall || !(row_lead == 2'd0 && lead_down && !lead_up));
+  assert property (@(posedge clk) disable iff (!core_rst_n) !advance || !(row_lead == 2'd3 && lead_up && !lead_down));
+  assert property (@(posedge clk) disable iff (!core_rst_n) !advance || !(row_lead == 2'd0 && lead_down && !lead_up));
 
   // Hold handshakes
   assert property (@(posedge clk) disable iff (!core_rst_n) !sen_hold_release || sen_hold_valid);
   assert property (@(posedge clk) disable iff (!core_rst_n) !prv_hold_release || prv_hold_valid);
   assert property (@(posedge clk) disable iff (!core_rst_n) !frame_pop || frame_valid);
 
-  // Capture banks see no clock edge while stalled
+  // Capture banks see no clock edge while stalled or between source steps
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_capture_check
-    assert property (@(posedge capture_clk[bank]) disable iff (!core_rst_n || scan_en) !stall);
+    assert property (@(posedge capture_clk[bank]) disable iff (!core_rst_n || scan_en) advance);
   end
 
 endmodule

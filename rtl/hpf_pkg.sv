@@ -5,6 +5,7 @@ package hpf_pkg;
   // sizing
   localparam int LANES = 32;
   localparam int BINS = 32;
+  localparam int SOURCE_CYCLES = BINS / LANES;
   localparam int COUNT_W = 14;
   localparam int HIST_W = BINS * COUNT_W;
   localparam int BEATS = 7;
@@ -17,6 +18,10 @@ package hpf_pkg;
   localparam int TAG_W = 4;
   localparam int RESULT_W = 48;
   localparam int SCAN_CHAINS = 17;
+
+  // Only 16 and 32 lanes are supported. Any other count makes this replication negative, which stops
+  // elaboration.
+  localparam logic [0:0] LANES_SUPPORTED = {((LANES == 16 || LANES == 32) ? 1 : -1){1'b1}};
 
   // frame limits
   localparam int MAX_WIDTH = 160;

@@ -7,6 +7,10 @@ module hpf_shift_gather
   input  logic                core_rst_n,
   input  logic                stall,
   input  logic                scan_en,
+  // source_phase is unused with one cycle a source
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                source_phase,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // configuration
   input  logic [159:0]        cfg_weight,
@@ -95,6 +99,9 @@ module hpf_shift_gather
   logic [BINS-1:0][COUNT_W-1:0] shift_a_next;
   logic [BINS-1:0][COUNT_W-1:0] shift_b_next;
 
+  // source steps
+  logic                         advance;
+
   // gated clocks
   logic                         prv_clk;
   logic                         pipe_clk;
@@ -103,6 +110,13 @@ module hpf_shift_gather
   logic                         shift_a_clk;
   logic                         shift_b_clk;
   logic                         meta_clk;
+
+  // Advance in the line buffer's source steps
+  if (SOURCE_CYCLES == 2) begin : g_source_phase
+    assign advance = source_phase && !stall;
+  end else begin : g_source_single
+    assign advance = !stall;
+  end
 
   // Copy the previous-frame hold
   hpf_clock_gate u_prv_gate (
@@ -137,7 +151,7 @@ module hpf_shift_gather
   // Register the center with its s0
   hpf_clock_gate u_center_gate (
     .clk         (clk),
-    .enable      (source_valid && source_first && !stall),
+    .enable      (source_valid && source_first && advance),
     .test_enable (scan_en),
     .gated_clk   (center_clk)
   );
@@ -190,10 +204,10 @@ module hpf_shift_gather
     end
   end
 
-  // Gate the narrow pipeline registers with the stall
+  // Gate the narrow pipeline registers with the source step
   hpf_clock_gate u_pipe_gate (
     .clk         (clk),
-    .enable      (!stall),
+    .enable      (advance),
     .test_enable (scan_en),
     .gated_clk   (pipe_clk)
   );
@@ -218,7 +232,7 @@ module hpf_shift_gather
   // Load only sources that can carry weight
   hpf_clock_gate u_control_bins_gate (
     .clk         (clk),
-    .enable      (source_valid && source_in_frame && !stall),
+    .enable      (source_valid && source_in_frame && advance),
     .test_enable (scan_en),
     .gated_clk   (control_bins_clk)
   );
@@ -268,7 +282,7 @@ module hpf_shift_gather
 
   hpf_clock_gate u_shift_a_gate (
     .clk         (clk),
-    .enable      (control_valid && !stall),
+    .enable      (control_valid && advance),
     .test_enable (scan_en),
     .gated_clk   (shift_a_clk)
   );
@@ -305,7 +319,7 @@ module hpf_shift_gather
 
   hpf_clock_gate u_shift_b_gate (
     .clk         (clk),
-    .enable      (shift_a_valid && !stall),
+    .enable      (shift_a_valid && advance),
     .test_enable (scan_en),
     .gated_clk   (shift_b_clk)
   );
@@ -317,7 +331,7 @@ module hpf_shift_gather
   // Hand the center data over with the last source
   hpf_clock_gate u_meta_gate (
     .clk         (clk),
-    .enable      (control_last && !stall),
+    .enable      (control_last && advance),
     .test_enable (scan_en),
     .gated_clk   (meta_clk)
   );
@@ -333,7 +347,7 @@ module hpf_shift_gather
     gather_meta.nonzero_count <= count_next;
   end
 
-  // Previous-frame source sees no clock edge while stalled
-  assert property (@(posedge prv_clk) disable iff (!core_rst_n || scan_en) !stall);
+  // Previous-frame source sees no clock edge while stalled or between source steps
+  assert property (@(posedge prv_clk) disable iff (!core_rst_n || scan_en) advance);
 
 endmodule
