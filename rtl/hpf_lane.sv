@@ -17,10 +17,14 @@ module hpf_lane
   output logic [SOURCE_CYCLES-1:0][SUM_W-1:0]  sum
 );
 
-  logic                 multiply_clk;
-  logic [COUNT_W-1:0]   selected;
-  logic [PRODUCT_W-1:0] partial [WEIGHT_W];
-  logic [PRODUCT_W-1:0] product;
+  logic                                 multiply_clk;
+  logic [COUNT_W-1:0]                   selected;
+  logic [COUNT_W-1:0]                   masked;
+  logic [PRODUCT_W-1:0]                 product;
+  logic                                 product_half;
+  logic [SOURCE_CYCLES-1:0][SUM_W-1:0]  total;
+  logic [SUM_W-1:0]                     addend;
+  logic [SUM_W-1:0]                     accumulated;
 
   // gate the multiply stage with its enable
   hpf_clock_gate u_multiply_gate (
@@ -37,23 +41,27 @@ module hpf_lane
     assign selected = bin[0];
   end
 
-  // Mask each partial product with its weight bit rather than using a multiply operator, so that an
-  // unknown bin behind a zero weight gives a zero product in simulation too.
-  always_comb begin
-    for (int k = 0; k < WEIGHT_W; k++) begin
-      partial[k] = weight[k] ? PRODUCT_W'(selected) << k : '0;
-    end
-  end
+  // Zero the bin behind a zero weight, so that an unknown bin gives a zero product in simulation too.
+  assign masked = (weight != '0) ? selected : '0;
 
   // multiply
   always_ff @(posedge multiply_clk) begin
-    product <= partial[0] + partial[1] + partial[2] + partial[3] + partial[4];
+    product <= PRODUCT_W'(masked) * PRODUCT_W'(weight);
+    product_half <= half;
   end
+
+  // share one adder between the halves
+  if (SOURCE_CYCLES == 2) begin : g_addend
+    assign addend = product_half ? total[1] : total[0];
+  end else begin : g_addend_single
+    assign addend = total[0];
+  end
+
+  assign accumulated = addend + SUM_W'(product);
 
   // accumulate each half, first source loads
   for (genvar h = 0; h < SOURCE_CYCLES; h++) begin : g_accumulator
-    logic             accumulate_clk;
-    logic [SUM_W-1:0] total;
+    logic accumulate_clk;
 
     hpf_clock_gate u_accumulate_gate (
       .clk         (clk),
@@ -64,13 +72,13 @@ module hpf_lane
 
     always_ff @(posedge accumulate_clk) begin
       if (load) begin
-        total <= SUM_W'(product);
+        total[h] <= SUM_W'(product);
       end else begin
-        total <= total + SUM_W'(product);
+        total[h] <= accumulated;
       end
     end
 
-    assign sum[h] = total;
+    assign sum[h] = total[h];
   end
 
 endmodule

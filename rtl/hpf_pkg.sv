@@ -3,7 +3,7 @@
 package hpf_pkg;
 
   // sizing
-  localparam int LANES = 32;
+  localparam int LANES = 16;
   localparam int BINS = 32;
   localparam int SOURCE_CYCLES = BINS / LANES;
   localparam int COUNT_W = 14;
