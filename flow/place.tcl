@@ -1,0 +1,186 @@
+# Placement of hpf
+set ::stage place
+source flow/load.tcl
+source flow/scan.tcl
+source flow/checks.tcl
+
+load_design pdn
+set block [ord::get_db_block]
+set unmatched [read_constraints_checked]
+set_parasitics
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Keep clock gates, the bus holder, the antenna diode and the flop that the platform bars out of repair
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# Place globally. Routability mode stays off, since with the pocket fences it inflated cells by 80 to 100%
+# and then diverged.
+set modes {}
+if {$::env(TIMING_DRIVEN)} {
+    lappend modes -timing_driven
+}
+if {$::env(ROUTABILITY_DRIVEN)} {
+    lappend modes -routability_driven
+}
+progress "global placement at density $::env(PLACE_DENSITY) $modes"
+global_placement -density $::env(PLACE_DENSITY) {*}$modes
+
+# Stitch the scan chains along the placement
+progress "stitching scan chains"
+lassign [stitch_scan_chains $build/scan_chains.txt] core_flops fabric_flops
+progress "$core_flops flops in $::env(CORE_CHAINS) chains on clk, $fabric_flops in one chain on hclk"
+
+# Let each fence adopt the new cells that repair put inside it or in the SRAM halo beside it, such as the
+# ties of the SRAM pins, so that legalizing keeps them in the channel
+proc adopt_fenced_cells {} {
+    set block [ord::get_db_block]
+    set reach [expr {round(($::env(SRAM_HALO) + 4) * [$block getDbUnitsPerMicron])}]
+    set adopted 0
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        foreach box [$region getBoundaries] {
+            set x0 [$box xMin]
+            set x1 [$box xMax]
+            set y0 [expr {[$box yMin] - $reach}]
+            set y1 [expr {[$box yMax] + $reach}]
+            foreach inst [$block getInsts] {
+                if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+                lassign [$inst getLocation] x y
+                if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                    $group addInst $inst
+                    incr adopted
+                }
+            }
+        }
+    }
+    progress "fences adopted $adopted new cells"
+}
+
+# Give every load its own tie cell beside it
+repair_tie_fanout -separation 2 [lindex $::env(TIEHI) 0]/[lindex $::env(TIEHI) 1]
+repair_tie_fanout -separation 2 [lindex $::env(TIELO) 0]/[lindex $::env(TIELO) 1]
+adopt_fenced_cells
+
+# Repair slew, load and fanout, then setup, at both corners
+estimate_parasitics -placement
+progress "repairing design rules"
+repair_design -max_utilization $::env(MAX_UTILIZATION)
+progress "repairing setup"
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+
+# Keep the cells that repair added in their fences
+adopt_fenced_cells
+
+# Legalize with long moves allowed, because a repair buffer left over an SRAM must reach the spine past
+# the fences, then connect the new cells' supplies
+progress "detailed placement"
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+optimize_mirroring
+global_connect
+estimate_parasitics -placement
+
+progress "writing place.odb"
+write_db $build/place.odb
+write_def $build/place.def
+
+# Report setup at the slow corner
+progress "reporting timing"
+report_checks -corner slow -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 \
+    > $build/place_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 5 -digits 3 > $build/place_hold.rpt
+set setup_slack [worst_slack -corner slow -max]
+set hold_slack [worst_slack -corner fast -min]
+set setup_tns [total_negative_slack -corner slow -max]
+
+# Group the worst paths by the units they start and end in
+proc unit_of {pin} {
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} {
+        return port
+    }
+    set path [lindex [split $name /] 0]
+    set first [lindex [split $path .] 0]
+    if {$first eq $path} {
+        return top
+    }
+    return [regsub -all {\[\d+\]} $first {[*]}]
+}
+
+set units [dict create]
+foreach path_end [find_timing_paths -corner slow -path_delay max -group_path_count 50000 -endpoint_path_count 1] {
+    set key "[unit_of [get_property $path_end startpoint]] -> [unit_of [get_property $path_end endpoint]]"
+    set slack [get_property $path_end slack]
+    if {![dict exists $units $key] || $slack < [dict get $units $key slack]} {
+        dict set units $key slack $slack
+        dict set units $key endpoint [get_full_name [get_property $path_end endpoint]]
+    }
+    dict update units $key unit { dict incr unit count }
+}
+set stages [open $build/place_stages.rpt w]
+puts $stages [format "%-60s %9s %7s  %s" "start unit -> end unit" "slack ns" "paths" "worst endpoint"]
+foreach key [lsort -command {apply {{a b} {
+        upvar units units
+        expr {[dict get $units $a slack] < [dict get $units $b slack] ? -1 : 1}
+    }}} [dict keys $units]] {
+    puts $stages [format "%-60s %9.3f %7d  %s" $key [dict get $units $key slack] \
+        [dict get $units $key count] [dict get $units $key endpoint]]
+}
+close $stages
+
+# Count placed cells with and without buffers and ties
+set counts [dict create cells 0 buffers 0 ties 0 macros 0]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+        dict incr counts macros
+        continue
+    }
+    dict incr counts cells
+    switch -glob $master {
+        sg13g2_buf_* - sg13g2_dlygate* { dict incr counts buffers }
+        sg13g2_tie* { dict incr counts ties }
+    }
+}
+set logic [expr {[dict get $counts cells] - [dict get $counts buffers] - [dict get $counts ties]}]
+set utilization [expr {100.0 * [rsz::utilization]}]
+
+set summary [open $build/place_summary.txt w]
+foreach {label value} [list \
+        "setup slack slow (ns)" [format %.3f $setup_slack] \
+        "setup TNS slow (ns)" [format %.3f $setup_tns] \
+        "hold slack fast (ns)" [format %.3f $hold_slack] \
+        "placed cells" [dict get $counts cells] \
+        "buffers" [dict get $counts buffers] \
+        "ties" [dict get $counts ties] \
+        "placed cells without buffers and ties" $logic \
+        "SRAMs" [dict get $counts macros] \
+        "utilization (%)" [format %.1f $utilization]] {
+    puts $summary [format "%-40s %s" $label $value]
+    progress [format "%-40s %s" $label $value]
+}
+close $summary
+
+# Stop on open constraints, illegal placement or loose supplies
+progress "checking"
+set failures 0
+incr failures [count_faults "constraints matching nothing" $unmatched]
+incr failures [count_faults "unconstrained endpoints and clock problems" [constraint_gaps]]
+incr failures [count_faults "illegal macros" [illegal_macros]]
+incr failures [count_faults "unconnected supply pins" [unconnected_supplies]]
+set illegal {}
+if {[catch {check_placement -verbose} message]} {
+    set illegal [list $message]
+}
+incr failures [count_faults "illegal cell placement" $illegal]
+foreach net {VDD VSS} {
+    set open {}
+    if {[catch {check_power_grid -net $net -error_file $build/place_grid_$net.rpt} message]} {
+        set open [list $message]
+    }
+    incr failures [count_faults "power grid $net" $open]
+}
+if {$failures} {
+    error "place: $failures checks failed"
+}
+progress "all checks passed"

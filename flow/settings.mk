@@ -1,0 +1,64 @@
+# Flow settings for hpf
+
+# Design
+export DESIGN = hpf
+export RTL_DIR ?= rtl
+export RTL_FILES ?= $(RTL_DIR)/hpf_pkg.sv $(filter-out $(RTL_DIR)/hpf_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+export BUILD_DIR ?= build/flow
+export THREADS = 4
+
+# Kit views as sign-off reads them. SRAM timing comes from the PDK, because the platform's copy
+# limits the A_DOUT load to 6.4e-14 pF, which stops repair.
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+export SRAM_LEF = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+export SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB_DIR)/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB_DIR)/$(SRAM)_fast_1p32V_m55C.lib
+export SDC_FUNC = constraints/hpf_func.sdc
+export SDC_SHIFT = constraints/hpf_shift.sdc
+
+# Synthesis
+export CLOCK_PERIOD_PS = 8695
+export ABC_DRIVER = sg13g2_buf_4
+export ABC_LOAD_FF = 6
+export TIEHI = sg13g2_tiehi L_HI
+export TIELO = sg13g2_tielo L_LO
+export KEEP_REGISTERS = stall* bcast_shift* bcast_weight*
+
+# Floorplan
+export UTILIZATION = 0.52
+export ASPECT = 1.5
+export CORE_MARGIN = 10.08 11.34
+export SRAM_CHANNEL = 120
+export SRAM_GAP = 100
+export SRAM_HALO = 5
+export PLAIN_FLOP = sg13g2_dfrbpq_1
+export SCAN_FLOP = sg13g2_sdfrbpq_1
+
+# Scan
+export CORE_CHAINS = 16
+export SCAN_COLUMN_WIDTH = 40
+export SYNC_FIRST_STAGE = *.meta_reg
+
+# Power grid
+export STRAP_TOP_WIDTH = 2.2
+export STRAP_TOP_PITCH = 75.6
+export STRAP_SRAM_WIDTH = 1.6
+export STRAP_SRAM_PITCH = 12.0
+
+# Placement
+export PLACE_DENSITY = 0.62
+export TIMING_DRIVEN = 1
+export ROUTABILITY_DRIVEN = 0
+export SETUP_MARGIN = 0.0
+export MAX_UTILIZATION = 70
+export MAX_DISPLACEMENT = 600 300
+
+# Trial global route
+export ROUTE_ADJUST_METAL2 = 0.65
+export ROUTE_ADJUST_METAL3 = 0.5
+export ROUTE_ADJUST_UPPER = 0.15
+export MOUTH_DEPTH = 20
