@@ -77,6 +77,7 @@ The image bus takes exactly two ``core_clk`` cycles from port to port, and it is
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the LEF abstract, the netlist, the SPEF, the SDC of each mode and Liberty timing
-models for the slow and fast corners, each model written in a session with one corner loaded. The block's power
-pins are its TopMetal1 straps. TopMetal2 is free for the chip grid.
+The hand-off views are the GDS, the LEF abstract, the netlist, the SPEF, the SDC of each mode and Liberty timing
+models for the slow and fast corners, each model written in a session with one corner loaded. They are made from
+the signed-off database, which does not exist yet. The block's power pins are its TopMetal1 straps, and TopMetal2
+is free for the chip grid.

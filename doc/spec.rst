@@ -92,7 +92,7 @@ Architecture
    * - ``hpf_weight_table``
      - working weight table, 32 entries of 5 bits
    * - ``hpf_lane``
-     - one bin: 14 x 5 multiply and 23-bit accumulate, 32 instances
+     - 14 x 5 multiply and 23-bit accumulate for two bins, 16 instances
    * - ``hpf_detector``
      - lane control, argmax, threshold, result word, output register, the stall register
    * - ``hpf_ahb_regs``
@@ -110,11 +110,14 @@ records. The address of a pixel is slot x 160 + x, so 480 of the 512 words are u
 count of rows written, modulo 3. It is cleared by reset and never at a frame start, because with a height that is
 not a multiple of 3 the next frame's first row would otherwise overwrite rows that the last centers still read.
 
-Each center takes a slot of ten cycles, which is the nine reads and one write of the single-port banks. The write
+Each center takes a slot of ten source steps, which are the nine reads and one write of the single-port banks. The
+package parameter ``LANES`` sets the length of a step. With 32 lanes a step is one cycle. With 16 lanes, which the
+block is built with, a step is two cycles: each lane multiplies bin i of a source in the first cycle and bin i + 16
+in the second, into two accumulators, so a slot takes 20 cycles. The write
 stores the newest pixel in all eight SRAMs at once. The nine reads fetch the center first, then its eight
 neighbors, each as a full 448-bit histogram and its record. A neighbor outside the frame is not read, and its
-weight is 0. The previous-frame histogram enters the shifter in the cycle after the ninth read, so the lanes take
-one source every cycle. A slot that has a write but no center takes one cycle, which fills the buffer quickly.
+weight is 0. The previous-frame histogram enters the shifter in the step after the ninth read, so the lanes take
+one source every step. A slot that has a write but no center takes one step, which fills the buffer quickly.
 
 A center runs once all its in-frame neighbors are written and, with temporal pooling, its previous-frame
 histogram is held. A pixel is written once no center still needs the pixel that it overwrites, which in the
@@ -124,8 +127,12 @@ they cannot deadlock, and the last row of a frame drains without further input.
 Throughput
 ~~~~~~~~~~
 
-The steady rate is one pixel every ten cycles, or 11.5 Mpixel/s at 115 MHz, against the sensor's peak of
-4.8 Mpixel/s (160 x 120 at 250 frames/s). In the steady state each slot writes one pixel and runs one center.
+The steady rate is one pixel every slot. With 16 lanes that is 20 cycles, or 5.75 Mpixel/s at 115 MHz, against
+the sensor's peak of 4.8 Mpixel/s (160 x 120 at 250 frames/s). With 32 lanes it would be ten cycles and
+11.5 Mpixel/s. The lane count was chosen from the first synthesis and placement: the block came to 48,358
+placed cells without buffers and ties with 32 lanes and 38,923 synthesized with 16, so 16 lanes come nearer the
+planned 32,000. The specification's goal of ten cycles a pixel holds for 32 lanes only, and it stays open with 16.
+In the steady state each slot writes one pixel and runs one center.
 The write pointer leads the centers by one row and two pixels, and that lead carries across frame boundaries, so
 a frame boundary costs no slot. The ingest keeps an assembly register and a hold register for each stream, so the
 next histogram arrives while the last waits for its slot, and a released hold register is valid again within
@@ -150,7 +157,7 @@ Pipeline
    * - shift A, shift B
      - barrel shifter over 448 bits, range -15 to +15, in two stages
    * - multiply
-     - 14 x 5 product for each lane
+     - 14 x 5 product for each lane, of the bin that the step selects
    * - accumulate
      - 23-bit add in one cycle, the first source of a center loads instead of adding
    * - detect
@@ -169,14 +176,14 @@ The register ``stall`` is set in the cycle after ``res_valid`` is high while ``r
 every pipeline register, accumulator, the sequencer and the SRAM enables in that cycle. A stall therefore comes
 only while a result is waiting, and the first result leaves whatever the receiver does with ``res_ready``.
 A result is written into the output register only in a cycle without the stall. In that cycle the register was
-either empty or emptied by the receiver one cycle before, and results come at least ten cycles apart, so one
+either empty or emptied by the receiver one cycle before, and results come at least one slot apart, so one
 register is enough where the plan had a buffer of two entries. A hold register is released only in a cycle
 without the stall, so no histogram or result is lost or repeated
 at the edges of a stall. The ingests keep taking beats while they have room, and the image bus never stalls.
 
 Register banks sit behind clock gates whose enables include the stall, so the stall drives about 150 gate
 enables and the eight SRAM enables rather than thousands of flop enables. The control stage's shift select
-(``bcast_shift``) reaches all 448 shifter bits, and the weight (``bcast_weight``) reaches all 32 lanes. These nets
+(``bcast_shift``) reaches all 448 shifter bits, and the weight (``bcast_weight``) reaches every lane. These nets
 keep their names so that the hand-off report can give their slack and transition.
 
 Registers and clock domains
@@ -270,7 +277,8 @@ Power
 -----
 
 The SRAMs take about 69 pJ a read and 80 pJ a write at the typical corner. At full rate each SRAM makes nine reads
-and one write in ten cycles, so the eight take 8 x 115 MHz x (0.9 x 68.9 + 0.1 x 80.0) pJ, about 64 mW. The logic
+and one write in a slot. With ten-cycle slots the eight take 8 x 115 MHz x (0.9 x 68.9 + 0.1 x 80.0) pJ, about
+64 mW, and with the 20-cycle slots of 16 lanes half that, about 32 mW. The logic
 and clock are estimated at about 40 mW until the first power run on the sign-off workload.
 
 Verification
@@ -280,6 +288,7 @@ The testbench (tb/hpf_tb.sv) is self-checking. It reads the stimulus and expecte
 into tests/cases and checks every result bit-exact and in order, under random input gaps and random
 backpressure. The workload run streams full-rate frames with temporal pooling and no backpressure, and prints
 ``FIGURE cycles_per_pixel``, the cycles between the first and last result divided by the results less one. The
-specification's goal is at most 10. Resets are tested alone, together, at their minimum length, in mid-traffic,
+specification's goal is at most 10, which 32 lanes meet (10.00) and 16 lanes do not (20.00). Resets are tested
+alone, together, at their minimum length, in mid-traffic,
 from random start states, in each cycle of a register transfer and with an access in the first cycle after each
 reset ends.
