@@ -82,3 +82,9 @@ reason = "read data and response are loaded on the core edge that raises the ack
 # Power
 [power]
 workload = "test=workload"
+
+# Coverage
+[[coverage.exclude]]
+module = "hpf_ahb_regs"
+text = ["if (hold_index[3]) begin"]
+reason = "the else arm of the weight test in the read multiplexer's default item cannot run: hold_index is loaded only when a transfer opens, a transfer opens only for a mapped address, so word indices 6 and 7 (0x018, 0x01C) never reach it; the match takes the whole line, whose then arm every weight read covers"
