@@ -25,7 +25,7 @@ Checks
    * - ``check-scan``
      - shift delay of each of the 17 chains from ``scan_in`` to ``scan_out``, on a netlist written from a
        database, and the first and last flop of each chain
-     - delay equals the chain's length in the flow's chain report; the chains hold every scan flop
+     - delay equal to the chain's length in the flow's chain report, and every scan flop on a chain
      - specification, section Scan and test
    * - ``check-reset-x``
      - unknown values on the control outputs in Icarus, with the kit's cell and SRAM models, after both
@@ -37,14 +37,14 @@ Checks
      - exactly 2 ``clk`` cycles
      - interface description, image bus
    * - ``check-clock-skew``
-     - clock insertion delay over every register; offset of each port register and of each SRAM ``A_CLK``
-       from the mean register arrival of its clock; slow and fast corners
-     - port registers: 300 ps on ``core_clk``, 400 ps on ``hclk``; SRAMs: 500 ps
+     - clock insertion delay over every register, and the offset of each port register and each SRAM
+       ``A_CLK`` from the mean register arrival of its clock, at the slow and fast corners
+     - 300 ps on ``core_clk`` and 400 ps on ``hclk`` for port registers, 500 ps for SRAMs
      - sign-off tool's timing help, clocks
    * - ``check-stall``
      - worst setup slack and transition on ``stall``, ``bcast_shift*``, ``bcast_weight*`` and their buffer
        trees, slow corner
-     - slack at least 0; transition at most 2.507 ns
+     - slack of at least 0 and transition of at most 2.507 ns
      - SDC and the slow standard cell Liberty
 
 The port register limit is the larger of 2% of the period and 300 ps, and the SRAM limit the larger of 3% and
@@ -97,9 +97,9 @@ unknown ``res_valid``. The check reads ``sen_ready``, ``prv_ready``, ``res_valid
 Note that Icarus 13 does not compile some constructs that Verilator and Yosys accept. The RTL must avoid these,
 or the check cannot run:
 
-- unpacked array parameters (``localparam int NAME [N] = '{...}``), and packed array parameters as well;
-- assignment patterns with member names (``'{tag: ..., width: ...}``);
-- a member select on an element of an unpacked array of structures (``queue_entry[0].width``);
+- unpacked array parameters (``localparam int NAME [N] = '{...}``), and packed array parameters as well
+- assignment patterns with member names (``'{tag: ..., width: ...}``)
+- a member select on an element of an unpacked array of structures (``queue_entry[0].width``)
 - assigning a whole unpacked array of structures (``entry_next = queue_entry``).
 
 Image bus
