@@ -50,7 +50,9 @@ export STRAP_SRAM_WIDTH = 1.6
 export STRAP_SRAM_PITCH = 12.0
 
 # Placement
-export PLACE_DENSITY = 0.62
+# Global placement diverged (GPL-0305) at 0.62 on one netlist during timing-driven reweighting, and
+# converged at 0.60 on the same netlist.
+export PLACE_DENSITY = 0.60
 export TIMING_DRIVEN = 1
 export ROUTABILITY_DRIVEN = 0
 export SETUP_MARGIN = 0.0
