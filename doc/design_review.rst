@@ -81,7 +81,8 @@ the fix or the reason for none, and the test or run that covers it. Testbench ru
      - The channel mouths had too little routing margin at a width of 90 um.
      - minor
      - Channels of about 120 um, with Metal5 over the neighboring SRAMs as extra capacity.
-     - trial global route, overflow in the gcells of the four mouths (runs/)
+     - trial global route, overflow in the gcells of the four mouths: 0 at each mouth and 0 in total once the
+       channels and gaps were fenced (runs/pocket_fences.rst), 22 at one mouth and 1,882 in total before
    * - B4
      - The SRAM read margin is about 1.0 ns, and a separate macro clock tree can part by more.
      - minor

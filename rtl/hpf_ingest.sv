@@ -62,8 +62,10 @@ module hpf_ingest
 
   // frame descriptor queue
 
-  // Entry 0 is the head. A pop moves entry 1 down, so the center-frame outputs come straight from flops.
-  frame_t     queue_entry [2];
+  // The head entry is the center frame. A pop moves the tail entry down, so the center-frame outputs come
+  // straight from flops.
+  frame_t     head_entry;
+  frame_t     tail_entry;
   logic [1:0] queue_occupied;
   logic [1:0] queue_decided;
   logic [1:0] queue_present;
@@ -77,8 +79,8 @@ module hpf_ingest
   assign queue_pop = frame_pop && queue_occupied[0];
 
   assign frame_valid = queue_occupied[0];
-  assign frame_width = queue_entry[0].width;
-  assign frame_height = queue_entry[0].height;
+  assign frame_width = head_entry.width;
+  assign frame_height = head_entry.height;
   assign frame_decided = queue_decided[0];
   assign frame_temporal = queue_present[0];
 
@@ -90,6 +92,8 @@ module hpf_ingest
   logic [HEIGHT_W-1:0] sen_row;
   logic [WIDTH_W-1:0]  sen_last_column;
   logic [HEIGHT_W-1:0] sen_last_row;
+  logic                sen_row_end;
+  logic                sen_bottom_row;
 
   logic sen_take;
   logic sen_start;
@@ -97,7 +101,6 @@ module hpf_ingest
   logic sen_beat_take;
   logic sen_misplaced_sof;
   logic sen_pixel_done;
-  logic sen_row_end;
   logic sen_frame_end;
   logic sen_frame_done;
 
@@ -108,13 +111,13 @@ module hpf_ingest
   assign sen_beat_take = sen_take && (!sen_seek || sen_sof);
   assign sen_misplaced_sof = sen_take && !sen_seek && sen_sof;
   assign sen_pixel_done = sen_take && sen_beat == LAST_BEAT;
-  assign sen_row_end = sen_column == sen_last_column;
-  assign sen_frame_end = sen_row_end && sen_row == sen_last_row;
+  assign sen_frame_end = sen_row_end && sen_bottom_row;
   assign sen_frame_done = sen_pixel_done && sen_frame_end;
 
   assign queue_push = sen_start;
 
-  // count beats and pixels
+  // Count beats and pixels. The last column and last row are kept as flags, set one pixel ahead, so that a
+  // taken beat meets only flops on its way to the frame-end decision. Width and height are at least 3.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       sen_seek <= 1'b1;
@@ -123,6 +126,8 @@ module hpf_ingest
       sen_row <= '0;
       sen_last_column <= '0;
       sen_last_row <= '0;
+      sen_row_end <= 1'b0;
+      sen_bottom_row <= 1'b0;
     end else begin
       if (sen_start) begin
         sen_seek <= 1'b0;
@@ -141,16 +146,23 @@ module hpf_ingest
         sen_row <= '0;
         sen_last_column <= cfg_width - 1'b1;
         sen_last_row <= cfg_height - 1'b1;
+        sen_row_end <= 1'b0;
+        sen_bottom_row <= 1'b0;
       end else if (sen_pixel_done && sen_row_end) begin
         sen_column <= '0;
         sen_row <= sen_row + 1'b1;
+        sen_row_end <= 1'b0;
+        sen_bottom_row <= sen_row + 1'b1 == sen_last_row;
       end else if (sen_pixel_done) begin
         sen_column <= sen_column + 1'b1;
+        sen_row_end <= sen_column + 1'b1 == sen_last_column;
       end
     end
   end
 
-  // assemble beats
+  // Assemble beats. The bank of the expected beat is written in every cycle that ready is high, which keeps
+  // the valid input off the bank enables. Ready implies room, so only a free bank is overwritten, and the
+  // last write before the beat advances is the beat taken.
   logic [HIST_W-1:0]   sen_assembly;
   logic [OFFSET_W-1:0] sen_assembly_offset;
   logic                sen_assembly_first;
@@ -159,12 +171,12 @@ module hpf_ingest
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < BEATS; k++) begin
-      if (sen_take && sen_beat == 3'(k)) begin
+      if (sen_ready && sen_beat == 3'(k)) begin
         sen_assembly[BEAT_W*k +: BEAT_W] <= sen_data;
       end
     end
 
-    if (sen_take && sen_beat == '0) begin
+    if (sen_ready && sen_beat == '0) begin
       sen_assembly_offset <= sen_offset;
     end
 
@@ -257,6 +269,8 @@ module hpf_ingest
   logic [2:0]          prv_beat;
   logic [WIDTH_W-1:0]  prv_column;
   logic [HEIGHT_W-1:0] prv_row;
+  logic                prv_row_end;
+  logic                prv_bottom_row;
 
   // Keep a copy of the offered beat's sideband. When the beat was not taken, the sender still offers it in the
   // next cycle, so the frame number can be compared from flops before ready is raised.
@@ -285,7 +299,7 @@ module hpf_ingest
 
   assign prv_slot = prv_position[0];
   assign prv_workable = prv_position != 2'd2 && queue_occupied[prv_slot];
-  assign prv_entry = queue_entry[prv_slot];
+  assign prv_entry = prv_slot ? tail_entry : head_entry;
   assign prv_entry_decided = queue_decided[prv_slot];
   assign prv_distance = prv_peek_frame - prv_entry.tag;
 
@@ -311,7 +325,6 @@ module hpf_ingest
   logic prv_beat_take;
   logic prv_misplaced_sof;
   logic prv_pixel_done;
-  logic prv_row_end;
   logic prv_frame_done;
   logic prv_advance;
 
@@ -321,17 +334,18 @@ module hpf_ingest
   assign prv_beat_take = prv_take && !prv_drop;
   assign prv_misplaced_sof = prv_take && !prv_seek && prv_sof;
   assign prv_pixel_done = prv_take && prv_beat == LAST_BEAT;
-  assign prv_row_end = prv_column == prv_entry.width - 1'b1;
-  assign prv_frame_done = prv_pixel_done && prv_row_end && prv_row == prv_entry.height - 1'b1;
+  assign prv_frame_done = prv_pixel_done && prv_row_end && prv_bottom_row;
   assign prv_advance = prv_pass_now || prv_newer_now || prv_frame_done;
 
-  // count beats and pixels
+  // count beats and pixels, with the same end flags as the sensor
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       prv_seek <= 1'b1;
       prv_beat <= '0;
       prv_column <= '0;
       prv_row <= '0;
+      prv_row_end <= 1'b0;
+      prv_bottom_row <= 1'b0;
       prv_position <= '0;
     end else begin
       if (prv_start) begin
@@ -349,11 +363,16 @@ module hpf_ingest
       if (prv_start) begin
         prv_column <= '0;
         prv_row <= '0;
+        prv_row_end <= 1'b0;
+        prv_bottom_row <= 1'b0;
       end else if (prv_pixel_done && prv_row_end) begin
         prv_column <= '0;
         prv_row <= prv_row + 1'b1;
+        prv_row_end <= 1'b0;
+        prv_bottom_row <= prv_row + 1'b1 == prv_entry.height - 1'b1;
       end else if (prv_pixel_done) begin
         prv_column <= prv_column + 1'b1;
+        prv_row_end <= prv_column + 1'b1 == prv_entry.width - 1'b1;
       end
 
       prv_position <= prv_position + 2'(prv_advance) - 2'(queue_pop);
@@ -366,12 +385,12 @@ module hpf_ingest
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < BEATS; k++) begin
-      if (prv_take && prv_beat == 3'(k)) begin
+      if (prv_ready && prv_beat == 3'(k)) begin
         prv_assembly[BEAT_W*k +: BEAT_W] <= prv_data;
       end
     end
 
-    if (prv_take && prv_beat == '0) begin
+    if (prv_ready && prv_beat == '0) begin
       prv_assembly_offset <= prv_offset;
     end
   end
@@ -451,13 +470,18 @@ module hpf_ingest
 
   // queue update
 
-  frame_t     entry_next [2];
+  frame_t     new_entry;
+  frame_t     head_next;
+  frame_t     tail_next;
   logic [1:0] occupied_next;
   logic [1:0] decided_next;
   logic [1:0] present_next;
 
+  assign new_entry = {sen_frame, cfg_temporal, cfg_height, cfg_width};
+
   always_comb begin
-    entry_next = queue_entry;
+    head_next = head_entry;
+    tail_next = tail_entry;
     occupied_next = queue_occupied;
     decided_next = queue_decided;
     present_next = queue_present;
@@ -470,7 +494,7 @@ module hpf_ingest
 
     // shift down on a pop
     if (queue_pop) begin
-      entry_next[0] = entry_next[1];
+      head_next = tail_next;
       occupied_next = {1'b0, occupied_next[1]};
       decided_next = {1'b0, decided_next[1]};
       present_next = {1'b0, present_next[1]};
@@ -478,12 +502,12 @@ module hpf_ingest
 
     // append the sensor's new frame
     if (queue_push && occupied_next[0]) begin
-      entry_next[1] = '{tag: sen_frame, temporal: cfg_temporal, height: cfg_height, width: cfg_width};
+      tail_next = new_entry;
       occupied_next[1] = 1'b1;
       decided_next[1] = !cfg_temporal;
       present_next[1] = 1'b0;
     end else if (queue_push) begin
-      entry_next[0] = '{tag: sen_frame, temporal: cfg_temporal, height: cfg_height, width: cfg_width};
+      head_next = new_entry;
       occupied_next[0] = 1'b1;
       decided_next[0] = !cfg_temporal;
       present_next[0] = 1'b0;
@@ -492,14 +516,14 @@ module hpf_ingest
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      queue_entry[0] <= '0;
-      queue_entry[1] <= '0;
+      head_entry <= '0;
+      tail_entry <= '0;
       queue_occupied <= '0;
       queue_decided <= '0;
       queue_present <= '0;
     end else begin
-      queue_entry[0] <= entry_next[0];
-      queue_entry[1] <= entry_next[1];
+      head_entry <= head_next;
+      tail_entry <= tail_next;
       queue_occupied <= occupied_next;
       queue_decided <= decided_next;
       queue_present <= present_next;
