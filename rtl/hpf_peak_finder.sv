@@ -159,7 +159,7 @@ module hpf_peak_finder
 
   assign low_over_running = group_first || low_count > running_count;
   assign high_over_running = group_first || high_count > running_count;
-  assign fifth_over_running = group_first || fifth_count > running_count;
+  assign fifth_over_running = fifth_count > running_count;
   assign high_over_low = high_count > low_count;
   assign fifth_over_low = fifth_count > low_count;
   assign fifth_over_high = fifth_count > high_count;
