@@ -22,6 +22,10 @@ if {$::env(TIMING_DRIVEN)} {
 if {$::env(ROUTABILITY_DRIVEN)} {
     lappend modes -routability_driven
 }
+# Fix the capture banks at their SRAM pins before the rest is placed
+source flow/capture.tcl
+place_capture_banks
+
 progress "global placement at density $::env(PLACE_DENSITY) $modes"
 global_placement -density $::env(PLACE_DENSITY) {*}$modes
 

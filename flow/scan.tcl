@@ -135,10 +135,11 @@ proc join_chain {chain number} {
 # Stitch chains by placement: core chains in strips of equal count from west to east, one fabric chain
 proc stitch_scan_chains {report} {
     set block [ord::get_db_block]
-    set scan [[ord::get_db] findMaster $::env(SCAN_FLOP)]
+    # Take every drive strength of the scan flop, since timing-driven placement can upsize one
+    set scan_family "[regsub {_\d+$} $::env(SCAN_FLOP) {}]_*"
     set domains [dict create]
     foreach inst [$block getInsts] {
-        if {[$inst getMaster] ne $scan} continue
+        if {![string match $scan_family [[$inst getMaster] getName]]} continue
         dict lappend domains [clock_source [$inst findITerm CLK]] $inst
     }
     if {[lsort [dict keys $domains]] ne {clk hclk}} {
