@@ -265,7 +265,7 @@ allowed. Unused bits read 0.
      - entry 4j+n in bits 8n+4 to 8n, for n = 0 to 3
 
 The weight entry for a source is selected by (class of the source - class of the center) mod 32. Entries are in
-sixteenths. BUSY is high while a pixel that the sensor ingest has taken has no result taken from ``res_*`` yet.
+sixteenths. BUSY is high from the cycle after the last beat of a pixel is taken until that pixel's result is taken from ``res_*``.
 ENABLE low closes both input streams and nothing else, so the pipeline drains.
 
 Settings take effect at fixed points of a frame:
