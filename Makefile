@@ -6,9 +6,13 @@ SHELL := /bin/bash
 
 include flow/settings.mk
 include mk/model.mk
+include mk/checks.mk
+
+.DEFAULT_GOAL := all
 
 YOSYS ?= yosys
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 BUILD := $(BUILD_DIR)
 LOGS := $(BUILD)/logs
 
@@ -34,6 +38,12 @@ PDN_SETTINGS := SRAM SRAM_HALO STRAP_TOP_WIDTH STRAP_TOP_PITCH STRAP_SRAM_WIDTH 
 PLACE_SETTINGS := SDC_FUNC SRAM_HALO PLACE_DENSITY TIMING_DRIVEN ROUTABILITY_DRIVEN SETUP_MARGIN MAX_UTILIZATION MAX_DISPLACEMENT CORE_CHAINS \
 	SCAN_COLUMN_WIDTH SYNC_FIRST_STAGE SCAN_FLOP TIEHI TIELO
 GRT_SETTINGS := ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER MOUTH_DEPTH
+CTS_SETTINGS := SDC_FUNC SRAM SRAM_HALO CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFERS \
+	CTS_ROOT_BUFFER SETUP_MARGIN HOLD_MARGIN MAX_UTILIZATION MAX_DISPLACEMENT
+ROUTE_GRT_SETTINGS := SDC_FUNC ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER GRT_HOLD_MARGIN \
+	MAX_UTILIZATION MAX_DISPLACEMENT ANTENNA_ITERATIONS ANTENNA_MARGIN GRT_SETUP_FLOOR GRT_HOLD_FLOOR
+ROUTE_SETTINGS := FILL_CELLS DRT_END_ITERATION
+GDS_SETTINGS := TECH_LEF CELL_LEF SRAM_LEF KIT_KLAYOUT CELL_GDS SRAM_GDS
 
 # Rewrite a stage's settings file only when a value changes, so that the stage reruns only then
 define settings
@@ -48,10 +58,14 @@ $(eval $(call settings,scan,$(SCAN_SETTINGS)))
 $(eval $(call settings,pdn,$(PDN_SETTINGS)))
 $(eval $(call settings,place,$(PLACE_SETTINGS)))
 $(eval $(call settings,grt,$(GRT_SETTINGS)))
+$(eval $(call settings,cts,$(CTS_SETTINGS)))
+$(eval $(call settings,route_grt,$(ROUTE_GRT_SETTINGS)))
+$(eval $(call settings,route,$(ROUTE_SETTINGS)))
+$(eval $(call settings,gds,$(GDS_SETTINGS)))
 
 FORCE:
 
-.PHONY: all synth floorplan scan pdn place grt-trial flow-ci cts route gds clean-flow
+.PHONY: all synth floorplan scan pdn place grt-trial flow-ci cts grt route gds images signoff clean-flow
 
 all: grt-trial
 
@@ -77,7 +91,7 @@ $(BUILD)/scan.odb: $(BUILD)/floorplan.odb flow/scan_replace.tcl flow/scan.tcl fl
 $(BUILD)/pdn.odb: $(BUILD)/scan.odb flow/pdn.tcl flow/load.tcl $(BUILD)/pdn.settings
 	$(call stage,pdn,$(OPENROAD_RUN) flow/pdn.tcl)
 
-$(BUILD)/place.odb: $(BUILD)/pdn.odb $(SDC_FUNC) flow/place.tcl flow/scan.tcl flow/checks.tcl flow/load.tcl \
+$(BUILD)/place.odb: $(BUILD)/pdn.odb $(SDC_FUNC) flow/place.tcl flow/capture.tcl flow/scan.tcl flow/checks.tcl flow/load.tcl \
 		$(BUILD)/place.settings
 	$(call stage,place,$(OPENROAD_RUN) flow/place.tcl)
 
@@ -88,9 +102,47 @@ $(BUILD)/grt_trial.odb: $(BUILD)/place.odb $(SDC_FUNC) flow/grt_trial.tcl flow/l
 $(BUILD)/place.png: $(BUILD)/place.odb flow/place_image.py
 	$(call stage,place-image,$(PYTHON_EXE) flow/place_image.py $(BUILD)/place.def $@)
 
-cts route gds:
-	@echo "$@: not written yet; the flow ends at the trial global route" >&2
-	@exit 1
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/cts.odb: $(BUILD)/place.odb $(SDC_FUNC) flow/cts.tcl flow/load.tcl $(BUILD)/cts.settings
+	$(call stage,cts,$(OPENROAD_RUN) flow/cts.tcl)
+
+grt: $(BUILD)/grt.odb
+route: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+$(BUILD)/grt.odb: $(BUILD)/cts.odb $(SDC_FUNC) flow/grt.tcl flow/load.tcl $(BUILD)/route_grt.settings
+	$(call stage,grt,$(OPENROAD_RUN) flow/grt.tcl)
+
+# The DEF is written with the database
+$(BUILD)/final.odb: $(BUILD)/grt.odb $(SDC_FUNC) flow/route.tcl flow/load.tcl $(BUILD)/route.settings
+	$(call stage,route,$(OPENROAD_RUN) flow/route.tcl)
+
+# Stream from the DEF's own folder, since the technology's LEF paths count from there
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py $(BUILD)/gds.settings
+	$(call stage,gds,(cd $(BUILD) && $(KLAYOUT) -b -r $(CURDIR)/flow/stream.py \
+		-rd def_file=final.def -rd gds_file=final.gds -rd top_name=$(DESIGN)))
+
+# Pictures of the routed layout and of the global route's congestion
+images: runs/hpf_routed.png runs/hpf_congestion.png
+
+runs/hpf_routed.png runs/hpf_congestion.png &: $(BUILD)/final.gds $(BUILD)/grt.odb flow/images.py
+	$(call stage,images,$(PYTHON_EXE) flow/images.py $(BUILD)/final.gds $(KIT_KLAYOUT)/sg13g2.lyp \
+		$(BUILD)/grt_usage.txt runs/hpf_routed.png runs/hpf_congestion.png)
+
+# Sign-off of the routed block, then the project's own checks. The own checks run even after a failed
+# sign-off, so that one run shows every miss. Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff: $(BUILD)/final.odb $(BUILD)/final.gds
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	if ! $(MAKE) -n own-checks > /dev/null 2>&1; then \
+		echo "signoff: FAIL, the target own-checks does not exist, so the project's own checks did not run" >&2; \
+		exit 1; \
+	fi; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)

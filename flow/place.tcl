@@ -13,8 +13,8 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # Keep clock gates, the bus holder, the antenna diode and the flop that the platform bars out of repair
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
-# Place globally. Routability mode stays off, since with the pocket fences it inflated cells by 80 to 100%
-# and then diverged.
+# Place globally. Routability mode stays off, since with pocket fences it inflated cells by 80 to 100% and
+# then diverged.
 set modes {}
 if {$::env(TIMING_DRIVEN)} {
     lappend modes -timing_driven
@@ -34,37 +34,15 @@ progress "stitching scan chains"
 lassign [stitch_scan_chains $build/scan_chains.txt] core_flops fabric_flops
 progress "$core_flops flops in $::env(CORE_CHAINS) chains on clk, $fabric_flops in one chain on hclk"
 
-# Let each fence adopt the new cells that repair put inside it or in the SRAM halo beside it, such as the
-# ties of the SRAM pins, so that legalizing keeps them in the channel
-proc adopt_fenced_cells {} {
-    set block [ord::get_db_block]
-    set reach [expr {round(($::env(SRAM_HALO) + 4) * [$block getDbUnitsPerMicron])}]
-    set adopted 0
-    foreach group [$block getGroups] {
-        set region [$group getRegion]
-        if {$region eq "NULL"} continue
-        foreach box [$region getBoundaries] {
-            set x0 [$box xMin]
-            set x1 [$box xMax]
-            set y0 [expr {[$box yMin] - $reach}]
-            set y1 [expr {[$box yMax] + $reach}]
-            foreach inst [$block getInsts] {
-                if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-                lassign [$inst getLocation] x y
-                if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-                    $group addInst $inst
-                    incr adopted
-                }
-            }
-        }
-    }
-    progress "fences adopted $adopted new cells"
-}
 
 # Give every load its own tie cell beside it
 repair_tie_fanout -separation 2 [lindex $::env(TIEHI) 0]/[lindex $::env(TIEHI) 1]
 repair_tie_fanout -separation 2 [lindex $::env(TIELO) 0]/[lindex $::env(TIELO) 1]
-adopt_fenced_cells
+
+# Buffer every port that switches, after stitching has replaced the scan_out ties, so that each neighbor
+# drives and sees one known cell
+progress "buffering ports"
+buffer_ports -inputs -outputs
 
 # Repair slew, load and fanout, then setup, at both corners
 estimate_parasitics -placement
@@ -73,11 +51,8 @@ repair_design -max_utilization $::env(MAX_UTILIZATION)
 progress "repairing setup"
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 
-# Keep the cells that repair added in their fences
-adopt_fenced_cells
-
 # Legalize with long moves allowed, because a repair buffer left over an SRAM must reach the spine past
-# the fences, then connect the new cells' supplies
+# the channel blockages, then connect the new cells' supplies
 progress "detailed placement"
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 optimize_mirroring

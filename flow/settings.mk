@@ -5,7 +5,7 @@ export DESIGN = hpf
 export RTL_DIR ?= rtl
 export RTL_FILES ?= $(RTL_DIR)/hpf_pkg.sv $(filter-out $(RTL_DIR)/hpf_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 export BUILD_DIR ?= build/flow
-export THREADS = 4
+export THREADS = 8
 
 # Kit views as sign-off reads them. SRAM timing comes from the PDK, because the platform's copy
 # limits the A_DOUT load to 6.4e-14 pF, which stops repair.
@@ -64,3 +64,29 @@ export ROUTE_ADJUST_METAL2 = 0.65
 export ROUTE_ADJUST_METAL3 = 0.5
 export ROUTE_ADJUST_UPPER = 0.15
 export MOUTH_DEPTH = 20
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_DISTANCE = 100
+export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUFFER = sg13g2_buf_16
+export HOLD_MARGIN = 0.1
+
+# Global route
+export ANTENNA_ITERATIONS = 5
+export ANTENNA_MARGIN = 20
+export GRT_HOLD_MARGIN = 0.03
+export GRT_SETUP_FLOOR = -0.3
+# Hold repair on the routed wires is slow here, so up to 0.15 ns of hold miss passes on to detailed
+# routing, and what remains shows in sign-off
+export GRT_HOLD_FLOOR = -0.15
+
+# Detailed route
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export DRT_END_ITERATION = 64
+
+# Stream out
+export KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+export CELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+export SRAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM).gds

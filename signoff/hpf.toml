@@ -88,3 +88,14 @@ workload = "test=workload"
 module = "hpf_ahb_regs"
 text = ["if (hold_index[3]) begin"]
 reason = "the else arm of the weight test in the read multiplexer's default item cannot run: hold_index is loaded only when a transfer opens, a transfer opens only for a mapped address, so word indices 6 and 7 (0x018, 0x01C) never reach it; the match takes the whole line, whose then arm every weight read covers"
+
+# Inputs that the function never reads
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite htrans[0] tells SEQ from NONSEQ and IDLE from BUSY; the slave treats every transfer alike and needs only htrans[1]"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no register has a field above bit 28 (HEIGHT ends at bit 27 and WEIGHT entries at bit 28), so the top three write-data bits are never stored"
