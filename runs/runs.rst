@@ -1,10 +1,11 @@
 Brixham-HPF runs
 ================
 
-Each row is one run of the flow on the full design, with the number of lanes in force. Slack is setup at the slow corner in
-``func`` with ideal clocks, and hold at the fast corner before any hold repair. Area is the standard-cell
-area of the placed design, buffers and ties included. No run has reached detailed routing, so there is no
-DRC count yet.
+Each row is one run of the flow on the full design, with the number of lanes in force. For a run that ends
+at the trial global route, slack is setup at the slow corner in ``func`` with ideal clocks, and hold at the
+fast corner before any hold repair. For a run that reaches sign-off, slack is sign-off's own, the worst over
+both modes with extracted parasitics and a built tree, and DRC counts the kit's deck markers in the GDS.
+Utilization is that of the placed design, buffers and ties included.
 
 .. list-table::
    :header-rows: 1
@@ -42,3 +43,11 @@ DRC count yet.
      - 0
      - not run
      - 53.6%
+   * - 16 lanes, density 0.60, first full pass (:doc:`first_full_pass`)
+     - sign-off
+     - -0.260
+     - -1.445
+     - -0.023
+     - 0
+     - 0
+     - 55.7%
