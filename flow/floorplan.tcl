@@ -35,13 +35,17 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core from the starting utilization
+# Size the core from the starting utilization, unless the outline is frozen
 set site_width 0.48
 set row_height 3.78
 lassign $::env(CORE_MARGIN) margin_x margin_y
 set core_target [expr {($cell_area + $sram_area) / $::env(UTILIZATION)}]
 set core_height [expr {ceil(sqrt($core_target / $::env(ASPECT)) / $row_height) * $row_height}]
 set core_width [expr {ceil($core_height * $::env(ASPECT) / $site_width) * $site_width}]
+if {$::env(CORE_SIZE) ne ""} {
+    progress [format "starting utilization would give a core of %.2f x %.2f um" $core_width $core_height]
+    lassign $::env(CORE_SIZE) core_width core_height
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set utilization [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]

@@ -30,6 +30,9 @@ export KEEP_REGISTERS = stall* bcast_shift* bcast_weight*
 
 # Floorplan
 export UTILIZATION = 0.52
+# Outline frozen at RTL freeze from the 52% starting utilization of that synthesis (818,340 um2 of cells
+# with scan flops and 1,200,819 um2 of SRAMs)
+export CORE_SIZE = 2415.84 1610.28
 export ASPECT = 1.5
 export CORE_MARGIN = 10.08 11.34
 export SRAM_CHANNEL = 120
