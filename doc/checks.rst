@@ -37,18 +37,23 @@ Checks
      - exactly 2 ``clk`` cycles
      - interface description, image bus
    * - ``check-clock-skew``
-     - clock insertion delay over every register, and the offset of each port register and each SRAM
-       ``A_CLK`` from the mean register arrival of its clock, at the slow and fast corners
-     - 300 ps on ``core_clk`` and 400 ps on ``hclk`` for port registers, 500 ps for SRAMs
-     - sign-off tool's timing help, clocks
+     - clock insertion delay over every register, the offset of each port register from the mean register
+       arrival of its clock, and each SRAM ``A_CLK`` against its own capture registers, at the slow and fast
+       corners
+     - 500 ps on ``core_clk`` and 600 ps on ``hclk`` for port registers; an SRAM clock no later than its
+       earliest capture register
+     - sign-off tool's timing help, clocks; specification, pipeline (read margin)
    * - ``check-stall``
      - worst setup slack and transition on ``stall``, ``bcast_shift*``, ``bcast_weight*`` and their buffer
        trees, slow corner
      - slack of at least 0 and transition of at most 2.507 ns
      - SDC and the slow standard cell Liberty
 
-The port register limit is the larger of 2% of the period and 300 ps, and the SRAM limit the larger of 3% and
-500 ps, as the sign-off tool states them. Insertion delay has no limit in the requirements, so it is reported
+The port register limit is the larger of 3% of the period and 500 ps, as the sign-off tool states it for a block
+with macros. The SRAM
+read leaves about 1.0 ns for the wire and for any lateness of the SRAM clock against the capture registers, so
+an SRAM clock may not arrive after its earliest capture register. Each SRAM clock hangs ahead of its capture
+bank's clock gate, so it arrives earlier, which lends time to the read and takes it from the SRAM inputs. Insertion delay has no limit in the requirements, so it is reported
 only. A port register is a register whose data input is reached from an input port, or whose output reaches an
 output port, through logic. Clock, reset and test control ports are left out.
 

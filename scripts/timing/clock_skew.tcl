@@ -79,11 +79,10 @@ if {[catch {
         }
     }
 
-    # Register limit: 2% of the period or 300 ps, whichever is larger; SRAMs 3% or 500 ps
+    # Register limit for a block with macros: 3% of the period or 500 ps, whichever is larger
     foreach clock {core_clk hclk} {
-        set limit($clock) [expr {max(0.02 * $period($clock), 0.300)}]
+        set limit($clock) [expr {max(0.03 * $period($clock), 0.500)}]
     }
-    set sram_limit [expr {max(0.03 * $period(core_clk), 0.500)}]
 
     set worst(core_clk) {0 ""}
     set worst(hclk) {0 ""}
@@ -118,26 +117,43 @@ if {[catch {
         progress [format "%-14s %6d  %+15.3f  %8.3f  %s" $clock $count($clock) $offset $limit($clock) $name]
     }
 
-    # SRAM clock pins against the core clock's mean
+    # SRAM clock pins against their own capture registers. The read leaves about 1.0 ns for the wire and
+    # for lateness of the SRAM clock, so the SRAM clock may not arrive after the earliest capture register.
+    # An earlier SRAM clock lends time to the read and takes it from the SRAM inputs, which sign-off times.
     set srams [get_cells -quiet -filter "ref_name == $::env(SRAM)" *]
     if {[llength $srams] != 8} {
         check_fail "found [llength $srams] SRAMs, expected 8"
     }
-    progress "SRAM A_CLK                              arrival ns  offset ns  limit ns"
+    progress "SRAM A_CLK                              arrival ns  capture ns  late by ns  limit ns"
     set names {}
     foreach sram $srams {
         lappend names [get_full_name $sram]
-        set pins([get_full_name $sram]) [$sram find_pin A_CLK]
+        set cells([get_full_name $sram]) $sram
     }
     foreach sram [lsort $names] {
-        set time [arrival $pins($sram)]
-        set offset [expr {$time - $mean(core_clk)}]
+        set time [arrival [$cells($sram) find_pin A_CLK]]
+        set earliest ""
+        foreach output [get_pins -quiet $sram/A_DOUT*] {
+            foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"] {
+                set flop [get_cells -of_objects $load]
+                set clock [$flop find_pin CLK]
+                if {$clock eq "NULL" || $clock eq ""} continue
+                set capture [arrival $clock]
+                if {$earliest eq "" || $capture < $earliest} {
+                    set earliest $capture
+                }
+            }
+        }
+        if {$earliest eq ""} {
+            check_fail "$sram has no capture register on A_DOUT"
+        }
+        set late [expr {$time - $earliest}]
         set verdict ok
-        if {abs($offset) > $sram_limit} {
-            set verdict OVER
+        if {$late > 0.0} {
+            set verdict LATE
             incr failures
         }
-        progress [format "  %-36s %10.3f  %+9.3f  %8.3f  %s" $sram $time $offset $sram_limit $verdict]
+        progress [format "  %-36s %10.3f  %10.3f  %+10.3f  %8.3f  %s" $sram $time $earliest $late 0.0 $verdict]
     }
 
     if {$failures} {

@@ -41,7 +41,7 @@ proc load_database {} {
 proc load_parasitics {} {
     set spef ""
     if {[info exists ::env(CHECK_SPEF_DIR)]} {
-        set spef [file join $::env(CHECK_SPEF_DIR) $::env(CHECK_CORNER).spef]
+        set spef [lindex [glob -nocomplain [file join $::env(CHECK_SPEF_DIR) $::env(CHECK_CORNER)_*.spef]] 0]
     }
     if {$spef ne "" && [file exists $spef]} {
         read_spef $spef
