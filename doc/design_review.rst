@@ -87,7 +87,9 @@ the fix or the reason for none, and the test or run that covers it. Testbench ru
      - The SRAM read margin is about 1.0 ns, and a separate macro clock tree can part by more.
      - minor
      - Each SRAM's clock pin hangs on the branch of its own capture bank's clock gate.
-     - slow-corner setup through A_DOUT of all eight SRAMs in the sign-off run
+     - slow-corner setup through A_DOUT of all eight SRAMs on the first full pass (runs/first_full_pass.rst),
+       with sign-off's extracted parasitics: 1.47 to 1.78 ns of slack, each SRAM clock 0.56 to 0.82 ns ahead of
+       its capture registers; check-clock-skew holds the SRAM clock to no later than its capture registers
    * - B5
      - The SRAM power was 13% low, because writes were left out.
      - minor
