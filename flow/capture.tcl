@@ -127,8 +127,8 @@ proc place_image_stages {rows origin site_width row_height} {
     }
 }
 
-# Replace each pocket fence by blockages over the rows that its placed cells leave free, keeping a row beside
-# them for their ties and repair buffers. The placer of this release handles neither an empty region nor a
+# Replace each pocket fence by blockages over the rows that its placed cells leave free, keeping room beside
+# them for their ties and buffers. The placer of this release handles neither an empty region nor a
 # region beside fixed cells, so the fences go.
 proc block_free_pocket_rows {row_height} {
     set block [ord::get_db_block]
@@ -149,7 +149,9 @@ proc block_free_pocket_rows {row_height} {
         odb::dbGroup_destroy $group
         odb::dbRegion_destroy $region
 
-        # Block each run of free rows, less the row next to a used one
+        # Block each run of free rows, less a margin beside the used ones: a row in a channel for the ties and
+        # repair buffers, and six rows in a gap, where the image-bus port buffers must also sit
+        set margin [expr {[string match image_* $name] ? 6 : 1}]
         set run_start -1
         for {set row 0} {$row <= $count} {incr row} {
             set free [expr {$row < $count && [lsearch -exact $used $row] < 0}]
@@ -157,8 +159,8 @@ proc block_free_pocket_rows {row_height} {
                 set run_start $row
             }
             if {!$free && $run_start >= 0} {
-                set low [expr {$run_start > 0 ? $run_start + 1 : $run_start}]
-                set high [expr {$row < $count ? $row - 1 : $row}]
+                set low [expr {$run_start > 0 ? $run_start + $margin : $run_start}]
+                set high [expr {$row < $count ? $row - $margin : $row}]
                 if {$high > $low} {
                     odb::dbBlockage_create $block $left [expr {$bottom + $low * $row_height}] \
                         $right [expr {$bottom + $high * $row_height}]
