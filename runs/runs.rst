@@ -1,15 +1,16 @@
 Brixham-HPF runs
 ================
 
-Each row is one run of the flow on the full design, with the number of lanes in force. For a run that ends
-at the trial global route, slack is setup at the slow corner in ``func`` with ideal clocks, and hold at the
-fast corner before any hold repair. For a run that reaches sign-off, slack is sign-off's own, the worst over
-both modes with extracted parasitics and a built tree, and DRC counts the kit's deck markers in the GDS.
-Utilization is that of the placed design, buffers and ties included.
+Each row is one run of the flow on the full design. For a run that ends at the trial global route, slack is
+setup at the slow corner in ``func`` with ideal clocks, and hold at the fast corner before any hold repair. For
+a run that reaches sign-off, slack is sign-off's own, the worst over both modes with extracted parasitics and a
+built tree, and DRC counts the kit's deck markers in the GDS. Area is the standard-cell area of the placed
+design in um2, buffers and ties included, derived from the utilization (in brackets), which counts the SRAMs
+too. A run whose stage did not produce a figure says so.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 9 9 9 10 8 12
+   :widths: 24 14 9 8 8 9 8 14
 
    * - run
      - stage reached
@@ -18,7 +19,7 @@ Utilization is that of the placed design, buffers and ties included.
      - hold (ns)
      - overflow
      - DRC
-     - utilization
+     - area
    * - 32 lanes, first placement (:doc:`pocket_fences`)
      - trial global route
      - -0.056
@@ -26,7 +27,7 @@ Utilization is that of the placed design, buffers and ties included.
      - -0.276
      - 1,882
      - not run
-     - 53.0%
+     - 958,900 (53.0%)
    * - 32 lanes, pocket fences (:doc:`pocket_fences`)
      - trial global route
      - 0.005
@@ -34,15 +35,15 @@ Utilization is that of the placed design, buffers and ties included.
      - -0.241
      - 0
      - not run
-     - 53.9%
-   * - 16 lanes, pocket fences
+     - 995,500 (53.9%)
+   * - 16 lanes, pocket fences (:doc:`lanes`)
      - trial global route
      - -0.031
      - -0.225
      - -0.244
      - 0
      - not run
-     - 53.6%
+     - 884,300 (53.6%)
    * - 16 lanes, density 0.60, first full pass (:doc:`first_full_pass`)
      - sign-off
      - -0.260
@@ -50,4 +51,20 @@ Utilization is that of the placed design, buffers and ties included.
      - -0.023
      - 0
      - 0
-     - 55.7%
+     - 964,863 (55.7%)
+   * - frozen RTL, clean checkout, fences (:doc:`capture_placement`)
+     - global placement, GPL-0305
+     - none
+     - none
+     - none
+     - none
+     - not run
+     - none
+   * - frozen RTL, capture banks by script, one free gap row (:doc:`capture_placement`)
+     - global route, stopped on overflow
+     - -0.383 after the tree
+     - -7.060
+     - -0.257
+     - 1,456
+     - not run
+     - not read
