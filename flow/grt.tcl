@@ -108,8 +108,8 @@ close $summary
 
 # Stop before detailed routing when the route overflows or timing is far from met
 set faults {}
-if {$total_overflow eq "" || $total_overflow > 0} {
-    lappend faults "overflow $total_overflow"
+if {$total_overflow eq "" || $total_overflow > $::env(GRT_MAX_OVERFLOW)} {
+    lappend faults "overflow $total_overflow above $::env(GRT_MAX_OVERFLOW)"
 }
 if {$setup_slack < $::env(GRT_SETUP_FLOOR)} {
     lappend faults [format "setup %.3f ns below %.3f" $setup_slack $::env(GRT_SETUP_FLOOR)]

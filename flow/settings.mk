@@ -81,6 +81,10 @@ export ANTENNA_ITERATIONS = 5
 export ANTENNA_MARGIN = 20
 export GRT_HOLD_MARGIN = 0.03
 export GRT_SETUP_FLOOR = -0.3
+# With the capture banks at their pins, 40 gcells overflow at the lower west channel mouth, mostly on Metal5
+# (runs/capture_placement.rst). Detailed routing is let through with that much, and sign-off's routing check
+# judges what it leaves.
+export GRT_MAX_OVERFLOW = 50
 # Hold repair on the routed wires is slow here, so up to 0.15 ns of hold miss passes on to detailed
 # routing, and what remains shows in sign-off
 export GRT_HOLD_FLOOR = -0.15
