@@ -354,4 +354,4 @@ After this run
 the SRAMs sit ahead of their capture gates by design. It now holds each SRAM clock to no later than its earliest
 capture register and port registers to 500 ps, and reads sign-off's extracted parasitics. Run again on this
 run's final.odb with them, it passes at both corners: the SRAM clocks arrive 0.56 to 0.82 ns before their capture
-registers, and the worst port register lies 0.272 ns from the mean at the slow corner.
+registers, and the worst port register lies 0.468 ns from the mean at the slow corner and 0.272 ns at the fast.
