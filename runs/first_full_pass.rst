@@ -355,3 +355,35 @@ the SRAMs sit ahead of their capture gates by design. It now holds each SRAM clo
 capture register and port registers to 500 ps, and reads sign-off's extracted parasitics. Run again on this
 run's final.odb with them, it passes at both corners: the SRAM clocks arrive 0.56 to 0.82 ns before their capture
 registers, and the worst port register lies 0.468 ns from the mean at the slow corner and 0.272 ns at the fast.
+
+Stall and broadcast nets
+------------------------
+
+``make check-stall CHECK_DB=build/flow/final.odb`` on this run's routed database at the slow corner, with
+sign-off's extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - nets
+     - loads
+     - worst setup slack (ns)
+     - worst transition (ns)
+   * - ``stall``
+     - 4
+     - 21
+     - 1.464
+     - 1.030
+   * - ``bcast_shift``
+     - 417
+     - 2,894
+     - 2.178
+     - 1.431
+   * - ``bcast_weight``
+     - 46
+     - 286
+     - 0.992
+     - 0.681
+
+The transition limit is the Liberty default of 2.507 ns.
