@@ -82,3 +82,29 @@ column between y = 800 and 1,200 um, on nets such as ``net14921`` and ``net15005
 legalized into the spine, and each ``img_in`` net ran from its pin over the SRAMs to the spine and back to its
 stage flop. Six free rows now remain beside each image-bus stage. That run was stopped at global routing, and
 its hold repair after the tree (1,777 buffers, then -0.257 ns after legalization) is still to be read.
+
+Second release run
+------------------
+
+With six free rows in each gap, the release run from the frozen RTL (commit b2f0593, then c338252 from the global
+route on) placed with every check passing and built its tree with setup at -0.021 ns and hold at +0.067 ns
+(1,646 hold buffers). Global routing then overflowed by 40 instead of 1,456, 29 of it on Metal5, in gcells of the
+lower west channel mouth between x = 600 and 800 um on the ``sen_hold_hist`` nets to the SRAM inputs:
+
+::
+
+   Metal5          728359        155462           21.34%             4 /  0 / 29
+   Total          2007541        537527           26.78%             6 /  1 / 40
+
+On the routed wires hold fell to -0.512 ns, nearly all on scan shift paths into ``SCD`` pins, and the repair
+there stopped at -0.228 ns:
+
+::
+
+   [INFO RSZ-0046] Found 293 endpoints with hold violations.
+       final |       0 |       1 |            0 |    +0.2% |  -0.228 |  -0.516 | u_ingest.sen_assembly[432]_reg/SCD
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+That is below the global route's hold floor of -0.15 ns, and the incremental route after legalizing had not
+finished after 40 minutes of one core, so the run was stopped before detailed routing. The scan shift hold
+paths on routed wires, and the mouth, are the next work on this placement.

@@ -68,3 +68,11 @@ too. A run whose stage did not produce a figure says so.
      - 1,456
      - not run
      - not read
+   * - frozen RTL, capture banks by script, six free gap rows (:doc:`capture_placement`)
+     - global route, stopped before detailed routing
+     - -0.021 after the tree
+     - -0.034
+     - -0.228 on routed wires
+     - 40
+     - not run
+     - not read
