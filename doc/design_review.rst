@@ -100,8 +100,8 @@ the fix or the reason for none, and the test or run that covers it. Testbench ru
        from ``res_ready`` alone freezes the pipeline while the output buffer is empty.
      - serious
      - The stall is registered from ``res_valid`` and not ``res_ready``, so it comes only while a result waits.
-       With that stall one output register is enough, shown by a proof that no result is written into a full
-       register when results are never written in consecutive cycles without stall.
+       With that stall one output register is enough, because a result is written only in a cycle without
+       stall, when the register was empty or emptied one cycle before, and results come at least a slot apart.
      - ``+test=ready`` (receiver that waits for valid)
    * - R2
      - After a core reset or a resynchronization of one stream, the two streams can stay paired one frame apart
