@@ -147,6 +147,33 @@ proc pad_hold_endpoints {} {
     return $padded
 }
 
+# Hold the nets that exceed the fanout limit only through their antenna diodes, which sign-off does not
+# count as loads. repair_design counts them, and would split a routed net, whose wire is then routed
+# anew and needs its diodes again, for no gain. Returns the nets held; a net with more than the limit
+# of real loads stays free.
+proc hold_diode_fanout_nets {limit} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set loads 0
+        set diodes 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                incr diodes
+            }
+        }
+        if {$loads > $limit && $loads - $diodes <= $limit} {
+            lappend held [get_nets [$net getName]]
+        }
+    }
+    if {[llength $held]} {
+        set_dont_touch $held
+    }
+    return $held
+}
+
 # Record each cell and each net's pins, to find what the repairs change
 proc snapshot {} {
     set cells {}
@@ -188,6 +215,11 @@ if {[llength $spef]} {
     set parasitics_source "sign-off SPEF ([file dirname [lindex $spef 1]])"
 } elseif {$::env(ECO_PARASITICS) eq "spef"} {
     error "$::stage: no sign-off SPEF for both corners newer than $input.odb in $::env(ECO_SPEF_DIR)"
+} elseif {[file exists $build/${input}_parasitics/after/slow.spef] &&
+          [file mtime $build/${input}_parasitics/after/slow.spef] > [file mtime $build/$input.odb]} {
+    # A later round reads the extraction that the round before made of its own result
+    set spef [list slow $build/${input}_parasitics/after/slow.spef fast $build/${input}_parasitics/after/fast.spef]
+    set parasitics_source "extracted from $input.odb by the round that wrote it"
 } else {
     set spef [extract_corners $build/$input.odb $parasitics_dir/before]
     set parasitics_source "extracted from $input.odb"
@@ -203,11 +235,22 @@ remove_fillers
 lassign [snapshot] cells nets
 global_route -start_incremental
 
-# Repair design rules, then setup and hold, with both corners loaded. Nets that the repairs make
-# or change are timed with the Liberty's wire load model (EST-0027), which reads long new wires as
-# short, and the rest keep the parasitics read above.
-progress "repairing slew, capacitance and fanout"
-repair_design -max_utilization $::env(MAX_UTILIZATION) -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# Repair design rules, then setup and hold, with both corners loaded. Every net is first estimated
+# from its Steiner tree and the extraction is then read over the estimates: unchanged nets keep their
+# extracted parasitics, and nets that the repairs make or change are estimated from their placement.
+# Without the estimate, the repairs time new nets with the Liberty's wire load model (EST-0027), which
+# reads a long new wire as short: the release layout's ECO drove 1 mm nets with sg13g2_buf_2 and left
+# 63 pins over the slew limit after its route. The margins are smaller than placement's, since the
+# parasitics here are extracted.
+estimate_parasitics -placement
+read_corner_parasitics $spef
+set held [hold_diode_fanout_nets 8]
+progress "repairing slew, capacitance and fanout ([llength $held] nets over the fanout limit only through diodes held)"
+repair_design -max_utilization $::env(MAX_UTILIZATION) -slew_margin $::env(ECO_SLEW_MARGIN) \
+    -cap_margin $::env(ECO_CAP_MARGIN)
+if {[llength $held]} {
+    unset_dont_touch $held
+}
 progress [format "setup before repair %.3f ns slow" [worst_slack -corner slow -max]]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 progress [format "hold before repair %.3f ns fast" [worst_slack -corner fast -min]]
@@ -329,6 +372,15 @@ foreach {label value} [list \
         "router violations" $violations] {
     puts $summary [format "%-32s %12s" $label $value]
 }
+# Count the misses that a further round would repair: pins over a limit, and negative slack in any
+# mode at either corner
+set misses [expr {[dict get $after "pins over slew"] + [dict get $after "pins over capacitance"]}]
+dict for {name value} $after {
+    if {[string match "* WNS *" $name] && $value < 0} {
+        incr misses
+    }
+}
+puts $summary "misses $misses"
 close $summary
 foreach line [split [string trim [read [set file [open $build/${output}_summary.txt]]]] \n] {
     progress $line

@@ -120,6 +120,11 @@ export ECO_RC_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
 export ECO_HOLD_CELL = sg13g2_dlygate4sd3_1
+# Slew and capacitance margins of the ECO's repair, in percent, against extracted parasitics
+export ECO_SLEW_MARGIN = 15
+export ECO_CAP_MARGIN = 10
+# Rounds at most: a further round runs only where the last one's extraction shows a miss
+export ECO_ROUNDS = 2
 
 
 # Stream out

@@ -2,7 +2,8 @@
 
 ANTENNA_SETTINGS := CLOCK_LAYERS CLOCK_RC_LAYERS FILL_CELLS DRT_END_ITERATION ANTENNA_MARGIN ANTENNA_ROUNDS MAX_DISPLACEMENT SRAM_HALO
 ECO_SETTINGS := SDC_FUNC SDC_SHIFT CLOCK_LAYERS CLOCK_RC_LAYERS REPAIR_DONT_USE SLEW_MARGIN CAP_MARGIN FILL_CELLS DRT_END_ITERATION ANTENNA_MARGIN ANTENNA_ROUNDS MAX_DISPLACEMENT \
-	MAX_UTILIZATION SRAM_HALO ECO_PARASITICS ECO_SPEF_DIR ECO_RC_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELL
+	MAX_UTILIZATION SRAM_HALO ECO_PARASITICS ECO_SPEF_DIR ECO_RC_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELL \
+	ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_ROUNDS
 
 # Rewrite a settings file only when a value changes. The rules are written out here, so that this file
 # can be included ahead of the Makefile's own settings macro.
@@ -25,6 +26,6 @@ eco: $(BUILD_DIR)/eco.odb
 $(BUILD_DIR)/antenna.odb: $(BUILD_DIR)/route.odb flow/antenna.tcl flow/load.tcl $(BUILD_DIR)/antenna.settings
 	$(call stage,antenna,ANTENNA_IN=route ANTENNA_OUT=antenna $(OPENROAD_RUN) flow/antenna.tcl)
 
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/antenna.odb $(SDC_FUNC) $(SDC_SHIFT) flow/eco.tcl flow/antenna.tcl flow/load.tcl \
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/antenna.odb $(SDC_FUNC) $(SDC_SHIFT) flow/eco.sh flow/eco.tcl flow/antenna.tcl flow/load.tcl \
 		$(BUILD_DIR)/eco.settings
-	$(call stage,eco,ECO_IN=antenna $(OPENROAD_RUN) flow/eco.tcl)
+	$(call stage,eco,OPENROAD_RUN="$(OPENROAD_RUN)" flow/eco.sh)
