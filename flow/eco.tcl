@@ -353,7 +353,7 @@ report_checks -corner fast -path_delay min -group_path_count 10 -digits 3 > $bui
 set summary [open $build/${output}_summary.txt w]
 puts $summary "# Written by flow/eco.tcl"
 puts $summary "parasitics before: $parasitics_source"
-puts $summary "parasitics after repair: as before for unchanged nets, the Liberty wire load model for new and changed ones (EST-0027)"
+puts $summary "parasitics after repair: as before for unchanged nets, estimated at placement for new and changed ones"
 puts $summary "parasitics after route: extracted from $output.odb"
 puts $summary [format "%-32s %12s %16s %14s" figure before "after repair" "after route"]
 foreach name [dict keys $before] {
