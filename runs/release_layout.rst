@@ -118,5 +118,9 @@ extraction of the routed layout, but it judges the nets it creates on wire-load 
 its antenna rounds add come after its repair. The next step is a second repair round inside the ECO on the
 extraction of its own result, limited to the nets over the limit; it was not run.
 
+A later reading of the ECO's log and of the nets over the limit found a different cause: the ECO's repair split
+nets that only their diodes took over the fanout limit, and sized the new branches on the wire load model. The
+diagnosis and the fix are in :doc:`eco_estimates`.
+
 The hold estimate at global route (+0.062 ns) and sign-off's hold (+0.036 ns) differ by 0.026 ns, so the margin
 of 0.03 ns at global route stays.
