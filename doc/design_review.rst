@@ -4,7 +4,7 @@ Brixham-HPF design review
 The architecture plan was reviewed before design work by reviewers who had only the requirements and the plan,
 and a second time by reading the plan against the requirements. Each row gives the failing case, its severity,
 the fix or the reason for none, and the test or run that covers it. Testbench runs are named by their plusargs
-(tb/README.rst lists them). Rows R1 to R5 come from the second reading, and rows P1 to P6 from the first whole
+(tb/README.rst lists them). Rows R1 to R5 come from the second reading, and rows P1 to P7 from the first whole
 sign-off runs of the layout.
 
 .. list-table::
@@ -162,16 +162,26 @@ sign-off runs of the layout.
      - Placement removes the placer's buffers and repairs with slew and load margin without ``sg13g2_buf_1``,
        the SDC bounds slews to 1 ns, every stage repairs design rules again, and every switching port is
        buffered.
-     - sign-off's electrical check, port buffers included (runs/release_layout.rst: ports and capacitance met,
-       63 slew pins still over, listed as pending)
+     - sign-off's electrical check, port buffers included (runs/release_1_0.rst: every pin within its limits at
+       every corner, every switching port buffered)
    * - P5
      - 18 to 28 nets broke the antenna ratio after detailed routing, since the repair ran only at global route.
      - serious
      - flow/antenna.tcl repairs antennas after detailed routing and again inside the closure ECO.
-     - sign-off's antenna and structure checks (runs/release_layout.rst: none)
+     - sign-off's antenna and structure checks (runs/release_1_0.rst: none)
    * - P6
      - 142 detector registers failed the register check, because synthesis widened the argmax arrays and named
        the flops after the wide words.
      - minor
      - Arrays are mapped word by word before synthesis widens them, so each flop keeps its element's name.
      - sign-off's rtl check (runs/tree_first_route.rst: every register proved)
+   * - P7
+     - The closure ECO left 63 pins over the 1 ns slew limit and two SRAM write enables over their Liberty
+       limit, none of which the detailed route had: it split nets that only antenna diodes took over the fanout
+       limit and sized the new branches on the wire load model (runs/eco_estimates.rst).
+     - serious
+     - The ECO estimates new and changed nets from their placement and keeps the extraction for the rest, holds
+       nets over the fanout limit only through diodes, repairs with margins for extracted parasitics, and runs a
+       further round where its own extraction shows a miss.
+     - sign-off's electrical check and the ECO's own extraction (runs/release_1_0.rst: no pin over a limit,
+       7 nets rerouted)

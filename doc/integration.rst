@@ -74,6 +74,41 @@ and 50 ps hold uncertainty. Every port is driven by an ``sg13g2_buf_4`` and load
 
 The image bus takes exactly two ``core_clk`` cycles from port to port, and it is never stalled or reset.
 
+Stall and broadcast nets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification names the stall and the shift and weight broadcasts as the block's timing risks. On the
+signed-off release 1.0 layout (runs/release_1_0.rst), at the slow corner on sign-off's extraction,
+scripts/timing/stall_report.tcl (``make check-stall``) read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 40 12 22
+
+   * - net
+     - setup slack (ns)
+     - worst-slack pin and path
+     - transition (ns)
+     - worst-transition pin
+   * - ``stall`` (3 nets, 19 loads)
+     - 1.955
+     - ``fanout22835/A`` on net22818, from ``u_detector.stall_reg/Q`` to ``u_line_buffer.g_bank[0].u_sram.u_macro/A_MEN``
+     - 0.318
+     - ``u_detector.cell_4972/S``
+   * - ``bcast_shift`` (464 nets, 2,936 loads)
+     - 4.105
+     - ``fanout20097/A`` on ``u_shift_gather.bcast_shift[2]``, from ``u_shift_gather.bcast_shift[2]_reg/Q`` to ``u_shift_gather.shift_a_bins[273]_reg/D``
+     - 0.438
+     - ``fanout20068/A`` on net20079
+   * - ``bcast_weight`` (54 nets, 294 loads)
+     - 0.340
+     - ``fanout19201/A`` on ``bcast_weight[4]``, from ``u_shift_gather.bcast_weight[4]_reg/Q`` to ``g_lane[0].u_lane.product[15]_reg/D``
+     - 0.347
+     - ``g_lane[0].u_lane.cell_336/B`` on net19204
+
+The weight broadcast comes within 20 ps of the block's worst path (+0.321 ns at the slow corner); the stall and
+the shift broadcast keep more than 1.9 ns.
+
 Clocks, resets and supplies
 ---------------------------
 
@@ -142,7 +177,7 @@ edge at the clock pin and from an undriven data pin. They contain no derate and 
 apply at your level. ``scan_mode`` is held low and ``scan_en`` is left free, so the scan ports have arcs too. The
 arcs of ``rst_n`` come from its bound of one ``core_clk`` period. The check times one input and one output of
 each interface on the model and on the netlist with its parasitics at the same corner, and fails when a figure
-differs by more than 10 ps. The comparison on the release layout is in runs/liberty_check.rst.
+differs by more than 10 ps. The comparison on the release 1.0 layout is in runs/liberty_check.rst.
 
 The boundary constraints source the sign-off helper /opt/signoff/sdc.tcl, which finds the mean clock arrival, so
 your timing session needs it installed.
@@ -153,7 +188,7 @@ Clock latency
 The arcs include the block's clock tree. Each model gives the earliest and the latest arrival of its clocks at
 the registers, and the port budgets count from the mean arrival. The budgets therefore hold when your tree
 reaches ``clk`` and ``hclk`` that much earlier than the registers that exchange data with the block.
-hpf_clock_latency.rst gives the figures of each build. On the release layout (runs/release_layout.rst),
+hpf_clock_latency.rst gives the figures of each build. On the release 1.0 layout (runs/release_1_0.rst),
 from scripts/handoff/latency_table.tcl, they were:
 
 .. list-table:: Clock arrival at the registers, from the clock pin (ns)
@@ -166,9 +201,9 @@ from scripts/handoff/latency_table.tcl, they were:
      - latest
    * - slow_1p08V_125C
      - ``core_clk``
-     - 0.976
-     - 1.704
-     - 1.820
+     - 0.975
+     - 1.703
+     - 1.818
    * - slow_1p08V_125C
      - ``hclk``
      - 0.339
@@ -176,7 +211,7 @@ from scripts/handoff/latency_table.tcl, they were:
      - 0.354
    * - fast_1p32V_m40C
      - ``core_clk``
-     - 0.437
+     - 0.436
      - 0.747
      - 0.801
    * - fast_1p32V_m40C

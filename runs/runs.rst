@@ -108,4 +108,11 @@ too. A run whose stage did not produce a figure says so.
      - 0
      - 0
      - 953,823 (55.4%)
-
+   * - release 1.0, corrected ECO, clean clone of 62cf8e3 (:doc:`release_1_0`, :doc:`eco_estimates`)
+     - sign-off, SIGNOFF PASS
+     - +0.321
+     - 0.000
+     - +0.051
+     - 0
+     - 0
+     - 948,519 (55.3%)

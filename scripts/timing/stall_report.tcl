@@ -69,12 +69,12 @@ if {[catch {
 
     # Worst setup slack and transition over each net's pins
     foreach group $groups {
-        set summary($group) [list 0 0 1e9 "" 0 ""]
+        set summary($group) [list 0 0 1e9 "" 0 "" "" ""]
     }
     foreach entry $nets {
         lassign $entry group net
         set name [string map {\\ {}} [$net getName]]
-        lassign $summary($group) count loads slack slack_net slew slew_net
+        lassign $summary($group) count loads slack slack_net slew slew_net slack_pin slew_pin
         incr count
         foreach iterm [$net getITerms] {
             set pin [get_pins -quiet [$iterm getName /]]
@@ -91,14 +91,16 @@ if {[catch {
                 if {$pin_slew > $slew} {
                     set slew $pin_slew
                     set slew_net $name
+                    set slew_pin [$iterm getName /]
                 }
             }
             if {$pin_slack < $slack} {
                 set slack $pin_slack
                 set slack_net $name
+                set slack_pin [$iterm getName /]
             }
         }
-        set summary($group) [list $count $loads $slack $slack_net $slew $slew_net]
+        set summary($group) [list $count $loads $slack $slack_net $slew $slew_net $slack_pin $slew_pin]
     }
 
     set negative {}
@@ -119,6 +121,21 @@ if {[catch {
         }
     }
     progress [format "transition limit %.3f ns (Liberty default_max_transition)" $limit]
+
+    # The pin of each worst figure, and the worst setup path through the pin of the worst slack
+    progress "group         worst slack at pin, on the path from and to; worst transition at pin"
+    foreach group $groups {
+        lassign $summary($group) count loads slack slack_net slew slew_net slack_pin slew_pin
+        set path_ends [find_timing_paths -through [get_pins $slack_pin] -path_delay max -group_path_count 1]
+        if {[llength $path_ends] != 1} {
+            check_fail "no setup path through $slack_pin"
+        }
+        set path_end [lindex $path_ends 0]
+        set from [get_full_name [get_property $path_end startpoint]]
+        set to [get_full_name [get_property $path_end endpoint]]
+        progress [format "%-12s %s, from %s to %s; %s" $group [string map {\\ {}} $slack_pin] $from $to \
+            [string map {\\ {}} $slew_pin]]
+    }
 
     if {[llength $negative]} {
         check_fail "negative slack on [join $negative {, }] ($::parasitics)"
