@@ -48,7 +48,7 @@ Checks
        margin)
    * - ``check-stall``
      - worst setup slack and transition on ``stall``, ``bcast_shift*``, ``bcast_weight*`` and their buffer
-       trees, slow corner
+       trees, slow corner, with the pin of each worst figure and the worst setup path through that pin
      - slack of at least 0 and transition of at most 2.507 ns
      - SDC and the slow standard cell Liberty
 
