@@ -132,5 +132,25 @@ Stall and broadcast nets at the slow corner, from check-stall on sign-off's extr
      - 0.347
      - net19204
 
+Release run
+-----------
+
+``signoff run signoff/hpf.toml --release`` from the project's main checkout at commit 15138a5, which holds the
+recorded runs/signoff.csv and the views of this layout, with build/ linked to the clone's build folder, so that
+the locked limits were compared too:
+
+::
+
+   PASS  lock         2 of 2 items passed
+   PASS  rebuilt      3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS hpf: 31 passed; not applicable: frozen, levels, faults
+
+The three checks not applicable: no [frozen] section, no hardened macro for the levels check, and no [[fault]]
+entry.
+
 The ECO's own hold figure (+0.052 ns at fast on its extraction) and sign-off's (+0.051 ns) differ by 1 ps, and
 its setup figure equals sign-off's (+0.320 ns).
