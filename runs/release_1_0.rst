@@ -97,6 +97,12 @@ fast, a worst tree-pin slew of 139.6 ps at typical (``clkbuf_1153/A``, against 1
 to 0.310 ns ahead of its capture registers at fast, the deliberate offset of the specification. The insertion
 delay keeps 2 ps of margin.
 
+The floorplan check (scripts/check_floorplan.tcl, which CI runs on the placed database) was also run by hand on
+this build. On the placed database all items passed, with 53.9% starting utilization. On the final database 40
+items passed, the 600 signal pins on their planned edges, the layers and the 17 scan chains among them, and one
+failed: utilization 55.3% against the starting target of 52% within 2 points. That item is a placement target;
+the clock tree, repairs, hold buffers and diodes add the rest, and the check is not meant for the final layout.
+
 Stall and broadcast nets at the slow corner, from check-stall on sign-off's extraction:
 
 .. list-table::
