@@ -295,23 +295,28 @@ the tree gives without its balancing cells, read again in every round, since a d
 unloads the net above it and speeds up the branches beside it (0.07 ns on the latest branch in the first round).
 A later round takes a delay cell back where its branch has come to end more than 0.03 ns past the target.
 
-The tree and global route stages estimate every clock wire at 1.6 ohm and 0.127 fF a micron, the figures that the
-extraction of a routed tree reads over its 162 clock nets of more than 300 um, where the platform's layer figures
-give 0.66 ohm; on those figures a tree ended up to 0.15 ns late once routed. The balancing still works on
-placement estimates, so the closure ECO (flow/eco.tcl) balances once more on the routed and extracted tree, by
-sizing the tree's buffers rather than by taking cells out, since sizing changes no wire and the timer reads each
-trial on the extracted parasitics exactly. At each step it takes the latest register at the slow corner, tries
-every larger size of each tree buffer on that register's clock path where the larger cell fits in free sites
-within 40 um of the buffer, and keeps the one that ends the latest register earliest without taking the earliest
-register below where it was; where none helps, it tries the smaller sizes of the buffers beside the path, which
-unload the nets that the path shares with them. Where the skew is still over, it tries the smaller sizes of the
-buffers on the earliest register's path, to start that register later. A smaller size must keep its loads' slew
-within 0.20 ns at slow, and only buffers whose nets span at most 300 um are resized, since a long clock net routed
-again in the finished layout came back up to 640 um longer. It stops once the skew is within 0.25 ns and the
-latest register within 1.95 ns, each 0.05 ns inside its target. The resized buffers' nets are then routed again,
-any of 400 um or more under the wide rule, before the ECO's timing repairs, and a further ECO round, up to three
-in all, runs where the extracted result is still outside those two figures. A net routed again in the finished
-layout comes out longer than it was, so the ECO leaves every other clock net's wire as it is.
+The tree stage estimates clock wires by class, as they will be routed: a net of 400 um or more, which gets the
+wide rule, at 0.7 ohm and 0.127 fF a micron, and every other clock net at 1.6 ohm and 0.19 fF a micron, where
+the platform's layer figures give 0.66 ohm and 0.126 fF. The figures reproduce the wire delays that the
+extraction of a routed tree reads: the short nets' pins climb to Metal4 and the nets detour, and the wide nets
+have half the resistance. With one figure for both classes, the stage read a routed tree's registers 0.081 ns
+late on average and its latest register without balancing cells 0.16 ns late, and balanced every early branch up
+to that figure; by class it reads them 0.017 ns early on average, with a standard deviation of 0.034 ns
+(runs/power_recovery.rst, seventh attempt). The balancing still works on placement estimates, so the closure ECO
+(flow/eco.tcl) balances once more on the routed and extracted tree, by sizing the tree's buffers rather than by
+taking cells out, since sizing changes no wire and the timer reads each trial on the extracted parasitics
+exactly. At each step it takes the latest register at the slow corner, tries every larger size of each tree
+buffer on that register's clock path where the larger cell fits in free sites within 40 um of the buffer, and
+keeps the one that ends the latest register earliest without taking the earliest register below where it was;
+where none helps, it tries the smaller sizes of the buffers beside the path, which unload the nets that the path
+shares with them. Where the skew is still over, it tries the smaller sizes of the buffers on the earliest
+register's path, to start that register later. A smaller size must keep its loads' slew within 0.20 ns at slow,
+and only buffers whose nets span at most 300 um are resized, since a long clock net routed again in the finished
+layout came back up to 640 um longer. It stops once the skew is within 0.25 ns and the latest register within
+1.95 ns, each 0.05 ns inside its target. The resized buffers' nets are then routed again, any of 400 um or more
+under the wide rule, before the ECO's timing repairs, and a further ECO round, up to three in all, runs where
+the extracted result is still outside those two figures. A net routed again in the finished layout comes out
+longer than it was, so the ECO leaves every other clock net's wire as it is.
 
 Each SRAM's clock pin hangs on the input net of its own capture bank's clock gate. The SRAM is therefore clocked
 ahead of its capture registers by the gate and the gate's subtree, about 0.65 to 0.77 ns at the slow corner, and

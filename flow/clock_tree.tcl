@@ -6,6 +6,50 @@ proc inst_center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Half perimeter of the pins of a net, by instance centers, in microns
+proc clock_pin_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [inst_center [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] < 2} {
+        return 0.0
+    }
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Whether a clock net spans enough to be routed at double width
+proc clock_net_wide {net length} {
+    return [expr {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [clock_pin_span $net] >= $length}]
+}
+
+# Placement parasitics with the clock wires by class. The nets that will be routed at double width are
+# estimated again with CLOCK_WIDE_WIRE_RC, the others keep CLOCK_WIRE_RC. On the sixth gated-ingest layout
+# one figure for both read the wide trunk nets' wire delay at about twice the extracted one (clknet_1251:
+# 0.157 against 0.071 ns), and the tree's latest register without balancing cells 0.16 ns late.
+proc estimate_clock_parasitics {} {
+    estimate_parasitics -placement
+    lassign $::env(CLOCK_WIDE_WIRE_RC) resistance capacitance
+    set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![clock_net_wide $net $::env(CLOCK_NDR_LENGTH)]} continue
+        set sta_net [sta::find_net [$net getName]]
+        if {$sta_net eq "NULL" || $sta_net eq ""} {
+            error "estimate_clock_parasitics: no timing net for [$net getName]"
+        }
+        est::estimate_parasitic_net $sta_net
+        incr count
+    }
+    set_clock_parasitics
+    sta::delays_invalid
+    return $count
+}
+
 # SRAM outlines and the closed channels between the SRAMs of one column
 proc clock_regions {} {
     set block [ord::get_db_block]
@@ -389,7 +433,7 @@ proc balance_clock_tree {port rounds} {
     set first $::env(CLOCK_DELAY_FIRST)
     set added 0
     for {set round 1} {$round <= $rounds} {incr round} {
-        estimate_parasitics -placement
+        estimate_clock_parasitics
         set ::clock_arrivals [dict create]
         foreach pin [get_pins -quiet [all_registers -clock_pins]] {
             dict set ::clock_arrivals [string map {\\ ""} [file dirname [get_full_name $pin]]] \
@@ -524,7 +568,7 @@ proc size_clock_buffers {leaf_limit trunk_limit sizes} {
         foreach inst $open {
             $inst swapMaster [lindex $masters $size]
         }
-        estimate_parasitics -placement
+        estimate_clock_parasitics
         set open [lmap inst $open {
             set limit [expr {[dict get $heights $inst] == 1 ? $leaf_limit : $trunk_limit}]
             expr {[load_slew $inst] > $limit && $size < [llength $masters] - 1 ? $inst : [continue]}
@@ -548,7 +592,7 @@ proc size_clock_buffers {leaf_limit trunk_limit sizes} {
             $inst swapMaster $master
             incr upsized
         }
-        estimate_parasitics -placement
+        estimate_clock_parasitics
     }
 
     set counts [dict create]
@@ -576,18 +620,8 @@ proc assign_clock_ndr {length width spacing layers} {
     set assigned 0
     set total 0.0
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
-        set xs {}
-        set ys {}
-        foreach iterm [$net getITerms] {
-            lassign [inst_center [$iterm getInst]] x y
-            lappend xs $x
-            lappend ys $y
-        }
-        if {[llength $xs] < 2} continue
-        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-        if {$span < $length} continue
+        if {![clock_net_wide $net $length]} continue
+        set span [clock_pin_span $net]
         $net setNonDefaultRule $rule
         incr assigned
         set total [expr {$total + $span}]

@@ -58,7 +58,7 @@ detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 # Size each clock buffer by what it drives, so that no leaf or trunk buffer is larger than its slew needs
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-estimate_parasitics -placement
+estimate_clock_parasitics
 lassign [size_clock_buffers $::env(CLOCK_LEAF_SLEW) $::env(CLOCK_TRUNK_SLEW) $::env(CLOCK_SIZES)] sizes upsized
 progress "clock buffers sized: [join [lmap {size count} [lsort -stride 2 $sizes] {list $count $size}] {, }]"
 progress "$upsized clock buffers upsized again below a smaller driver"
@@ -75,7 +75,7 @@ lassign [restitch_by_leaf $build/scan_chains.txt] flops shared
 progress "$flops core flops relinked, $shared links within one leaf, [remove_unloaded_buffers] buffers removed"
 
 read_sdc $::env(SDC_FUNC)
-estimate_parasitics -placement
+estimate_clock_parasitics
 progress [format "after the tree: setup %.3f ns slow, hold %.3f ns fast" \
     [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
 
@@ -93,7 +93,7 @@ detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 optimize_mirroring
 global_connect
 check_placement -verbose
-estimate_parasitics -placement
+estimate_clock_parasitics
 
 # Wide wires for the long clock nets, which the router and every later stage keep
 lassign [assign_clock_ndr $::env(CLOCK_NDR_LENGTH) $::env(CLOCK_NDR_WIDTH) $::env(CLOCK_NDR_SPACING) $::env(CLOCK_RC_LAYERS)] \
@@ -104,7 +104,7 @@ progress "[guard_wide_clock_nets] diodes beside the loads of the wide clock nets
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 global_connect
 check_placement -verbose
-estimate_parasitics -placement
+estimate_clock_parasitics
 progress "writing cts.odb"
 write_db $build/cts.odb
 

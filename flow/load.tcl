@@ -45,9 +45,11 @@ proc set_parasitics {} {
 }
 
 # Clock wires as extracted. The platform's layer figures give Metal5 about a third of the RC that the
-# extraction of a routed tree reads, so a tree built and balanced on them ends late once routed. The tree and
-# global route stages estimate clock nets with one resistance and capacitance a micron, CLOCK_WIRE_RC, fitted
-# to the extracted clock nets of a routed layout (runs/power_recovery.rst).
+# extraction of a routed tree reads, so a tree built and balanced on them ends late once routed. Clock nets
+# are estimated with CLOCK_WIRE_RC, a resistance and capacitance a micron fitted to the extracted wire
+# delays of the minimum-width clock nets of a routed layout; the tree stage estimates the nets that it routes
+# at double width again with CLOCK_WIDE_WIRE_RC (estimate_clock_parasitics in flow/clock_tree.tcl,
+# runs/power_recovery.rst).
 proc set_clock_parasitics {} {
     lassign $::env(CLOCK_WIRE_RC) resistance capacitance
     set_wire_rc -clock -resistance $resistance -capacitance $capacitance

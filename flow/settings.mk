@@ -110,10 +110,16 @@ export CLOCK_SPREAD_REPEATER_DISTANCE = 600
 # On the second gated-ingest layout this took the latest register from 2.091 to 1.928 ns at slow and the
 # worst clock slew at typical from 187 to 179 ps, on the same tree (runs/power_recovery.rst).
 export CLOCK_NDR_LENGTH = 400
-# Clock wire resistance (kohm/um) and capacitance (pF/um) of the tree and global route stages: the 162 clock
-# nets with over 300 um of routed wire on the fourth gated-ingest layout's antenna database, extracted, read
-# 1.64 ohm and 0.127 fF a micron together, against 0.66 ohm and 0.126 fF from the platform's Metal4 and Metal5
-export CLOCK_WIRE_RC = 1.6e-3 1.27e-4
+# Clock wire resistance (kohm/um) and capacitance (pF/um) of the tree stage, by class, fitted to the extracted
+# wire delays of the sixth gated-ingest layout's routed tree (runs/power_recovery.rst). Minimum-width clock
+# nets read about 1.5 times the wire delay of one figure of 1.6 ohm and 0.127 fF a micron (the extracted
+# 162 long nets of the fourth layout), since each pin climbs to Metal4 and the short nets detour; the nets
+# routed at double width read about half of it (clknet_1251: 0.071 against 0.157 ns). With one figure for
+# both, the sixth layout's tree stage read its latest register without balancing cells 0.16 ns later than
+# the route gave; with these, the registers' arrivals read 0.017 ns early on average (standard deviation
+# 0.034 ns).
+export CLOCK_WIRE_RC = 1.6e-3 1.9e-4
+export CLOCK_WIDE_WIRE_RC = 0.7e-3 1.27e-4
 export CLOCK_NDR_WIDTH = 0.4
 export CLOCK_NDR_SPACING = 0.42
 # Clock buffers are sized from the smallest up until their loads' slew at the slow corner is within the

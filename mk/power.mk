@@ -60,6 +60,19 @@ clock-figures:
 			| tee $(POWER_DIR)/$(POWER_NAME)_clock_$$corner.log; \
 	done
 
+# Core clock arrivals at slow, estimated by wire class as the tree stage does, or from POWER_SPEF
+# (scripts/power/clock_arrivals.tcl), and two such dumps compared (scripts/power/clock_compare.py)
+CLOCK_ARRIVALS ?= $(POWER_DIR)/$(POWER_NAME)_arrivals.txt
+.PHONY: clock-arrivals clock-compare
+clock-arrivals:
+	@test -f $(POWER_DB) || { echo "clock-arrivals: no database $(POWER_DB)" >&2; exit 1; }
+	@mkdir -p $(dir $(CLOCK_ARRIVALS))
+	POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) CLOCK_ARRIVALS=$(CLOCK_ARRIVALS) \
+		$(OPENROAD_RUN) scripts/power/clock_arrivals.tcl 2>&1 | tee $(CLOCK_ARRIVALS:.txt=.log)
+clock-compare:
+	@test -n "$(FIRST)" -a -n "$(SECOND)" || { echo "clock-compare: give FIRST and SECOND dumps" >&2; exit 1; }
+	$(PYTHON_EXE) scripts/power/clock_compare.py $(FIRST) $(SECOND)
+
 # Settings of the power-driven tree and repair that the stages' own settings files do not list
 CTS_POWER_SETTINGS := CLOCK_SIZES CLOCK_LEAF_SLEW CLOCK_TRUNK_SLEW
 $(BUILD_DIR)/cts_power.settings: FORCE
