@@ -605,6 +605,37 @@ proc broken_nets_in_log {} {
     return [lsort -unique $names]
 }
 
+# The signal and clock nets that a router violation report names, and the count of markers that name none
+proc drc_report_nets {report} {
+    if {![file exists $report]} {
+        error "$::stage: $report does not exist, so the nets of the router's violations are unknown"
+    }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set names {}
+    set bare 0
+    foreach marker [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+        set found 0
+        foreach {- name} [regexp -all -inline {net:(\S+)} $marker] {
+            set net [[ord::get_db_block] findNet [string map {\\ ""} $name]]
+            if {$net eq "NULL"} {
+                set net [[ord::get_db_block] findNet $name]
+            }
+            if {$net eq "NULL"} {
+                error "$::stage: $report names the net $name, which the database does not hold"
+            }
+            if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+            lappend names [$net getName]
+            set found 1
+        }
+        if {!$found} {
+            incr bare
+        }
+    }
+    return [list [lsort -unique $names] $bare]
+}
+
 # The core clock's figures at slow, for the ECO's summary
 proc clock_figures {} {
     lassign [clock_extremes [clock_register_pins]] latest earliest
@@ -792,7 +823,8 @@ check_placement -verbose
 # The router can break a net that it was not asked to route, one that keeps a wide wire with its rule off
 # (DRT-0206 on clknet_237 on the fifth layout's ECO, two pins left open). Such nets are named in the stage's
 # log: they are routed again from their guides, once.
-if {[catch {route_detail ${output}_route} violations]} {
+set route_label ${output}_route
+if {[catch {route_detail $route_label} violations]} {
     if {![string match *DRT-0206* $violations]} {
         error $violations
     }
@@ -808,7 +840,24 @@ if {[catch {route_detail ${output}_route} violations]} {
         widen_and_unroute $net $wide_rule
     }
     progress "the router broke [llength $broken] nets ([join $broken {, }]): routing them again"
-    set violations [route_detail ${output}_route_again]
+    set route_label ${output}_route_again
+    set violations [route_detail $route_label]
+}
+# A violation that the router holds from its first iteration, with the later iterations skipped, stays to the
+# end (a Metal5 minimum-area marker on clknet_1086 after the retry of the sixth layout's second ECO round). The
+# nets that the report names are routed again from their guides, once, where every marker names such a net.
+if {$violations > 0} {
+    lassign [drc_report_nets $build/${route_label}_drc.rpt] named bare
+    if {$bare == 0 && [llength $named] > 0} {
+        foreach name $named {
+            widen_and_unroute [[ord::get_db_block] findNet $name] $wide_rule
+        }
+        progress "$violations router violations on [llength $named] nets ([join $named {, }]): routing them again"
+        set route_label ${output}_route_last
+        set violations [route_detail $route_label]
+    } else {
+        progress "$violations router violations, $bare of them on no signal or clock net: not routed again"
+    }
 }
 progress "[release_wide_clock_nets] routed nets taken off their non-default rule again"
 if {$violations == 0} {
