@@ -53,6 +53,7 @@ power-estimate: $(POWER_DIR)/workload.activity
 .PHONY: clock-figures
 clock-figures:
 	@test -f $(POWER_DB) || { echo "clock-figures: no database $(POWER_DB)" >&2; exit 1; }
+	@mkdir -p $(POWER_DIR)
 	for corner in slow typ; do \
 		POWER_DB=$(POWER_DB) POWER_PARASITICS=$(POWER_PARASITICS) CLOCK_CORNER=$$corner \
 			POWER_TABLE=$(POWER_DIR)/$(POWER_NAME).tsv CLOCK_REPORT=$(POWER_DIR)/$(POWER_NAME)_clock_$$corner.rpt \

@@ -11,16 +11,8 @@ proc progress {message} {
 
 set database $::env(POWER_DB)
 set_thread_count $::env(THREADS)
-foreach lib $::env(SLOW_LIBS) {
-    read_liberty $lib
-}
-progress "reading $database at the slow corner"
-read_db $database
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source scripts/power/open_db.tcl
+set block [open_clock_db $database $::env(SLOW_LIBS) slow]
 set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
 if {$::env(POWER_SPEF) ne ""} {
     progress "reading $::env(POWER_SPEF)"

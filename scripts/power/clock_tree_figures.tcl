@@ -10,16 +10,8 @@ set_thread_count $::env(THREADS)
 
 # Read one corner: slow for insertion and skew, typical for the slew target
 set corner $::env(CLOCK_CORNER)
-foreach lib [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(POWER_LIBS)}] {
-    read_liberty $lib
-}
-progress "reading $database at the $corner corner"
-read_db $database
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source scripts/power/open_db.tcl
+set block [open_clock_db $database [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(POWER_LIBS)}] $corner]
 set_wire_rc -clock -layers $::env(CLOCK_RC_LAYERS)
 switch $::env(POWER_PARASITICS) {
     placement {
