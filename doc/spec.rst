@@ -288,7 +288,12 @@ routing does not reroute them. The rule is taken off the nets once they are rout
 and the closure ECO, whose incremental routing otherwise drops segments of such nets; the wide wires stay.
 
 Each clock buffer is then sized from ``sg13g2_buf_2`` up until the slew at its loads is within 0.14 ns at the
-slow corner for a leaf and 0.08 ns for the trunk. After legalization the builder reads each branch's latest
+slow corner for a leaf and 0.08 ns for the trunk. Where an ``sg13g2_buf_16`` still leaves its loads over 0.12 ns,
+on a net whose several loads spread over hundreds of microns, half of the loads, those at one end of the longer
+side of their box, move to a second ``sg13g2_buf_16`` beside the driver on the same input net, and the tree is
+sized again. Such nets' routed slews read up to 1.35 times the estimate: on the seventh release 1.2 layout one of
+them, eight loads over 856 um, read 144 ps at slow in the tree stage and 152 ps at typical once routed, over the
+150 ps target (runs/power_recovery.rst). After legalization the builder reads each branch's latest
 register arrival at the slow corner and inserts ``sg13g2_buf_2`` cells of about 0.11 ns each at the top of
 every early branch until it ends within 0.13 ns of the target. The target is the latest register arrival that
 the tree gives without its balancing cells, read again in every round, since a delay cell's small input

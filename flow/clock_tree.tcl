@@ -525,6 +525,40 @@ proc load_slew {inst} {
     return $worst
 }
 
+# Where the loads of a clock net read a slew at slow over the limit even from the largest buffer, split them
+# between the driver and a second buffer of that size beside it, on the same input net: the half of the loads
+# at one end of the longer side of their box moves to the new buffer. Such a net carries the wire of several
+# loads spread over hundreds of microns on one driver. Returns the split drivers, each with its loads and slew.
+proc split_slow_clock_nets {limit sizes} {
+    set block [ord::get_db_block]
+    set largest [lindex $sizes end]
+    set split {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ne $largest} continue
+        set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]}
+        }]
+        set slew [load_slew $inst]
+        if {[llength $loads] < 2 || $slew <= $limit} continue
+        lappend split $inst $loads $slew
+    }
+    set names {}
+    foreach {inst loads slew} $split {
+        set points [lmap iterm $loads {concat [list $iterm] [inst_center [$iterm getInst]]}]
+        set xs [lmap point $points {lindex $point 1}]
+        set ys [lmap point $points {lindex $point 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set points [lsort -integer -index $axis $points]
+        set half [lmap point [lrange $points [expr {[llength $points] / 2}] end] {lindex $point 0}]
+        lassign [inst_center $inst] x y
+        set copy [clock_buffer $largest $x [[$inst getBBox] yMin] $half]
+        [$copy findITerm A] connect [[$inst findITerm A] getNet]
+        lappend names "[$inst getName] ([llength $loads] loads, [format %.0f [expr {1000 * $slew}]] ps)"
+    }
+    return $names
+}
+
 # Height of each clock buffer above the registers, so that a buffer is sized after everything it drives
 proc clock_heights {} {
     set block [ord::get_db_block]

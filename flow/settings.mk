@@ -129,6 +129,12 @@ export CLOCK_NDR_SPACING = 0.42
 export CLOCK_SIZES = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CLOCK_LEAF_SLEW = 0.14
 export CLOCK_TRUNK_SLEW = 0.08
+# A net whose loads' slew at slow is over this (ns) even from the largest buffer has its loads split between two
+# drivers. Such nets carry several loads spread over hundreds of microns on one driver, and their routed slews
+# read up to 1.35 times the tree's estimate: on the seventh gated-ingest layout clknet_338, eight loads over 856
+# um, read 144 ps at slow in the tree stage and 194 ps at slow and 152 ps at typical once routed, against the
+# 150 ps target. A net at 120 ps would read about 162 ps at slow and 127 ps at typical.
+export CLOCK_SPLIT_SLEW = 0.12
 export CLOCK_DELAY_BUFFER = sg13g2_buf_2
 # Delay of the first sg13g2_buf_2 of a chain and of each one ahead of it at the slow corner, as routed
 export CLOCK_DELAY_FIRST = 0.19
