@@ -525,10 +525,22 @@ proc load_slew {inst} {
     return $worst
 }
 
+# Whether a clock buffer's input is driven by a clock gate
+proc clock_gate_driven {inst} {
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Where the loads of a clock net read a slew at slow over the limit even from the largest buffer, split them
 # between the driver and a second buffer of that size beside it, on the same input net: the half of the loads
-# at one end of the longer side of their box moves to the new buffer. Such a net carries the wire of several
-# loads spread over hundreds of microns on one driver. Returns the split drivers, each with its loads and slew.
+# at one end of the longer side of their box moves to the new buffer. A driver on a clock gate's output keeps
+# the gate's load instead (an sg13g2_slgcp_1 read 156 ps at typical into two sg13g2_buf_16 inputs, 87 ps into
+# one): it drives two new buffers beside it, one for each half. Such a net carries the wire of several loads
+# spread over hundreds of microns on one driver. Returns the split drivers, each with its loads and slew.
 proc split_slow_clock_nets {limit sizes} {
     set block [ord::get_db_block]
     set largest [lindex $sizes end]
@@ -551,10 +563,21 @@ proc split_slow_clock_nets {limit sizes} {
             [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
         set points [lsort -integer -index $axis $points]
         set half [lmap point [lrange $points [expr {[llength $points] / 2}] end] {lindex $point 0}]
+        set rest [lmap point [lrange $points 0 [expr {[llength $points] / 2 - 1}]] {lindex $point 0}]
         lassign [inst_center $inst] x y
-        set copy [clock_buffer $largest $x [[$inst getBBox] yMin] $half]
-        [$copy findITerm A] connect [[$inst findITerm A] getNet]
-        lappend names "[$inst getName] ([llength $loads] loads, [format %.0f [expr {1000 * $slew}]] ps)"
+        set y [[$inst getBBox] yMin]
+        set net [[$inst findITerm X] getNet]
+        if {[clock_gate_driven $inst]} {
+            # A clock gate cannot drive a second large buffer: both halves go one level down instead
+            foreach group [list $rest $half] {
+                [[clock_buffer $largest $x $y $group] findITerm A] connect $net
+            }
+            set how "below it"
+        } else {
+            [[clock_buffer $largest $x $y $half] findITerm A] connect [[$inst findITerm A] getNet]
+            set how "beside it"
+        }
+        lappend names "[$inst getName] ([llength $loads] loads, [format %.0f [expr {1000 * $slew}]] ps, $how)"
     }
     return $names
 }
