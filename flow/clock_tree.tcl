@@ -525,23 +525,30 @@ proc load_slew {inst} {
     return $worst
 }
 
-# Whether a clock buffer's input is driven by a clock gate
-proc clock_gate_driven {inst} {
+# Whether a second buffer can hang beside a clock buffer on its input net: the net's driver must be a buffer,
+# not a clock gate, and must have a load to spare under the fanout limit
+proc clock_copy_fits {inst fanout} {
+    set loads 0
+    set gate 0
     foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} {
-            return 1
+        if {[$iterm isInputSignal]} {
+            incr loads
+        } elseif {[$iterm isOutputSignal] && [string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} {
+            set gate 1
         }
     }
-    return 0
+    return [expr {!$gate && $loads < $fanout}]
 }
 
 # Where the loads of a clock net read a slew at slow over the limit even from the largest buffer, split them
 # between the driver and a second buffer of that size beside it, on the same input net: the half of the loads
-# at one end of the longer side of their box moves to the new buffer. A driver on a clock gate's output keeps
-# the gate's load instead (an sg13g2_slgcp_1 read 156 ps at typical into two sg13g2_buf_16 inputs, 87 ps into
-# one): it drives two new buffers beside it, one for each half. Such a net carries the wire of several loads
-# spread over hundreds of microns on one driver. Returns the split drivers, each with its loads and slew.
-proc split_slow_clock_nets {limit sizes} {
+# at one end of the longer side of their box moves to the new buffer. A driver on a clock gate's output, or on
+# a net that already has the fanout limit's loads, keeps its input net's load instead (an sg13g2_slgcp_1 read
+# 156 ps at typical into two sg13g2_buf_16 inputs, 87 ps into one, and a copy beside a driver on a full net
+# gave its driver nine loads): it drives two new buffers beside it, one for each half. Such a net carries the
+# wire of several loads spread over hundreds of microns on one driver. Returns the split drivers, each with
+# its loads and slew.
+proc split_slow_clock_nets {limit sizes fanout} {
     set block [ord::get_db_block]
     set largest [lindex $sizes end]
     set split {}
@@ -567,8 +574,8 @@ proc split_slow_clock_nets {limit sizes} {
         lassign [inst_center $inst] x y
         set y [[$inst getBBox] yMin]
         set net [[$inst findITerm X] getNet]
-        if {[clock_gate_driven $inst]} {
-            # A clock gate cannot drive a second large buffer: both halves go one level down instead
+        if {![clock_copy_fits $inst $fanout]} {
+            # No second load on the input net: both halves go one level down instead
             foreach group [list $rest $half] {
                 [[clock_buffer $largest $x $y $group] findITerm A] connect $net
             }

@@ -62,7 +62,7 @@ estimate_clock_parasitics
 lassign [size_clock_buffers $::env(CLOCK_LEAF_SLEW) $::env(CLOCK_TRUNK_SLEW) $::env(CLOCK_SIZES)] sizes upsized
 progress "clock buffers sized: [join [lmap {size count} [lsort -stride 2 $sizes] {list $count $size}] {, }]"
 progress "$upsized clock buffers upsized again below a smaller driver"
-set split [split_slow_clock_nets $::env(CLOCK_SPLIT_SLEW) $::env(CLOCK_SIZES)]
+set split [split_slow_clock_nets $::env(CLOCK_SPLIT_SLEW) $::env(CLOCK_SIZES) $::env(CLOCK_FANOUT_TRUNK)]
 progress "[llength $split] clock nets split between two drivers: [join $split {, }]"
 if {[llength $split]} {
     estimate_clock_parasitics
