@@ -287,18 +287,20 @@ A diode stands beside every load of these nets from the tree stage on, so that t
 routing does not reroute them. The rule is taken off the nets once they are routed, before the antenna repair
 and the closure ECO, whose incremental routing otherwise drops segments of such nets; the wide wires stay.
 
-Each clock buffer is then sized from ``sg13g2_buf_2`` up until the slew at its loads is within 0.14 ns at the
-slow corner for a leaf and 0.08 ns for the trunk. Where an ``sg13g2_buf_16`` still leaves its loads over 0.12 ns,
-on a net whose several loads spread over hundreds of microns, half of the loads, those at one end of the longer
-side of their box, move to a second ``sg13g2_buf_16`` beside the driver on the same input net, and the tree is
-sized again. Such nets' routed slews read up to 1.35 times the estimate: on the seventh release 1.2 layout one of
-them, eight loads over 856 um, read 144 ps at slow in the tree stage and 152 ps at typical once routed, over the
-150 ps target (runs/power_recovery.rst). After legalization the builder reads each branch's latest
-register arrival at the slow corner and inserts ``sg13g2_buf_2`` cells of about 0.11 ns each at the top of
-every early branch until it ends within 0.13 ns of the target. The target is the latest register arrival that
-the tree gives without its balancing cells, read again in every round, since a delay cell's small input
-unloads the net above it and speeds up the branches beside it (0.07 ns on the latest branch in the first round).
-A later round takes a delay cell back where its branch has come to end more than 0.03 ns past the target.
+Each clock buffer is then sized from ``sg13g2_buf_2`` up until the slew at its loads is within 0.14 ns at the slow
+corner for a leaf and 0.08 ns for the trunk. Where an ``sg13g2_buf_16`` still leaves its loads over 0.12 ns, on a
+net whose several loads spread over hundreds of microns, half of the loads, those at one end of the longer side of
+their box, move to a second ``sg13g2_buf_16`` beside the driver on the same input net, and the tree is sized
+again. Where the driver hangs on a clock gate's output, which cannot drive a second large input (156 against 87 ps
+at typical), or on a net that already has eight loads, the driver keeps its place and drives two new
+``sg13g2_buf_16`` instead, one for each half. Such nets' routed slews read up to 1.35 times the estimate: on the
+seventh release 1.2 layout one of them, eight loads over 856 um, read 144 ps at slow in the tree stage and 152 ps
+at typical once routed, over the 150 ps target (runs/power_recovery.rst). After legalization the builder reads
+each branch's latest register arrival at the slow corner and inserts ``sg13g2_buf_2`` cells of about 0.11 ns each
+at the top of every early branch until it ends within 0.13 ns of the target. The target is the latest register
+arrival that the tree gives without its balancing cells, read again in every round, since a delay cell's small
+input unloads the net above it and speeds up the branches beside it (0.07 ns on the latest branch in the first
+round). A later round takes a delay cell back where its branch has come to end more than 0.03 ns past the target.
 
 The tree stage estimates clock wires by class, as they will be routed: a net of 400 um or more, which gets the
 wide rule, at 0.7 ohm and 0.127 fF a micron, and every other clock net at 1.6 ohm and 0.19 fF a micron, where
@@ -451,7 +453,9 @@ above sign-off on release 1.0 and is used for differences only (runs/power_recov
 Sign-off measured the gated ingest and the power-sized tree at 62.48 mW on the second release 1.2 layout and
 62.52 mW on the fourth (runs/power_recovery.rst): 26.37 mW in the SRAMs, 19.05 mW in the registers, 7.18 mW in
 the clock network, 9.93 mW in the combinational logic and 0.01 mW of leakage on the fourth. The flow's estimate
-of the second layout's tree stage read 6.3% above its sign-off figure.
+of the second layout's tree stage read 6.3% above its sign-off figure. The seventh layout, whose tree meets the
+insertion and skew targets, read 63.11 mW (clean clone of 561d48a): 26.37 mW in the SRAMs, 19.05 mW in the
+registers, 7.75 mW in the clock network, 9.94 mW in the combinational logic and 0.01 mW of leakage.
 
 Clock gating
 ~~~~~~~~~~~~

@@ -209,3 +209,32 @@ too. A run whose stage did not produce a figure says so.
      - 0
      - not run
      - not read
+   * - release 1.2, seventh attempt: clock wires estimated by class, clean clone of 561d48a
+       (:doc:`power_recovery`)
+     - sign-off, SIGNOFF FAIL (rebuilt only, views of release 1.1); ``check-clock-skew`` over the 150 ps clock
+       slew target at typical on two pins (152.4 ps); core clock 1.731 to 1.978 ns at slow, 63.11 mW
+     - +0.164
+     - 0.000
+     - +0.055
+     - 0
+     - 0
+     - 863,595 (53.1%)
+   * - seventh attempt's placement, the slow clock nets split beside their drivers, tree onward in a clone of
+       18cc885 (:doc:`power_recovery`)
+     - antenna repair, stopped (a clock gate's output at 156 ps at typical into two buffers)
+     - +0.260 extracted
+     - 0.000
+     - +0.025 extracted
+     - 0
+     - not run
+     - not read
+   * - eighth layout: the seventh attempt's placement, a slow clock net on a gate split below its driver, tree
+       onward in a clone of 18cc885 with 44ba4be's flow (:doc:`power_recovery`)
+     - sign-off, SIGNOFF FAIL (electrical: clkbuf_1242 drives nine loads; rebuilt; record); own checks pass, core
+       clock 1.702 to 1.961 ns at slow, worst clock slew 127.9 ps at typical, 62.96 mW
+     - +0.191
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 863,279 (53.1%)
