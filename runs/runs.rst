@@ -238,3 +238,13 @@ too. A run whose stage did not produce a figure says so.
      - 0
      - 0
      - 863,279 (53.1%)
+   * - ninth layout: the seventh attempt's placement, a split below its driver also on a full net, tree onward
+       in a clone of 44ba4be with 1e86463's flow (:doc:`power_recovery`)
+     - sign-off, SIGNOFF FAIL (routing, lvs, parasitics: clknet_668 left open by the closure ECO's router;
+       rebuilt; record); core clock 1.697 to 1.946 ns at slow on the ECO's extraction, 62.94 mW
+     - +0.109
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 863,233 (53.1%)
