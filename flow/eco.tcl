@@ -2,6 +2,7 @@
 set ::stage eco
 source flow/load.tcl
 source flow/antenna.tcl
+source flow/open_nets.tcl
 
 set input [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "antenna"}]
 set output [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "eco"}]
@@ -859,22 +860,46 @@ if {$violations > 0} {
         progress "$violations router violations, $bare of them on no signal or clock net: not routed again"
     }
 }
-progress "[release_wide_clock_nets] routed nets taken off their non-default rule again"
-if {$violations == 0} {
-    set violations [repair_routed_antennas $output $::env(ANTENNA_ROUNDS)]
+# Take the routed nets off their rule again, repair antennas, fill, write the database and DEF, and judge
+# the result on its own extracted parasitics. Returns the router's violations.
+proc finish_route {antenna_label violations} {
+    global build output parasitics_dir
+    progress "[release_wide_clock_nets] routed nets taken off their non-default rule again"
+    if {$violations == 0} {
+        set violations [repair_routed_antennas $antenna_label $::env(ANTENNA_ROUNDS)]
+    }
+    fill_rows
+    # Write the database and DEF before any extraction
+    progress "writing $output.odb and $output.def"
+    write_db $build/$output.odb
+    write_def $build/$output.def
+    set ::antennas_after [check_antennas -report_file $build/${output}_antennas.rpt]
+    set ::cells_after [count_cells]
+    read_corner_parasitics [extract_corners $build/$output.odb $parasitics_dir/after]
+    return $violations
 }
-fill_rows
+set violations [finish_route $output $violations]
 
-# Write the database and DEF before any extraction
-progress "writing $output.odb and $output.def"
-write_db $build/$output.odb
-write_def $build/$output.def
-set antennas_after [check_antennas -report_file $build/${output}_antennas.rpt]
-set cells_after [count_cells]
-
-# Judge the result on its own extracted parasitics
-set spef [extract_corners $build/$output.odb $parasitics_dir/after]
-read_corner_parasitics $spef
+# The router can open a net that it was not asked to route and report nothing: the ninth power-recovery
+# layout's first ECO round took a Metal5 segment off the clock trunk clknet_668, which only sign-off's
+# parasitics and LVS checks showed. A net that the extraction finds open (flow/open_nets.tcl) is routed again
+# from its guides, once, and the result is written and extracted again; a net still open stops the ECO.
+set open [open_nets]
+set reopened [llength $open]
+if {$reopened} {
+    progress "$reopened nets open after the route ([join $open {, }]): routing them again"
+    remove_fillers
+    foreach name $open {
+        widen_and_unroute [[ord::get_db_block] findNet $name] $wide_rule
+    }
+    set violations [finish_route ${output}_open [route_detail ${output}_route_open]]
+    set open [open_nets]
+    if {[llength $open]} {
+        file rename -force $build/$output.odb $build/${output}_failed.odb
+        file rename -force $build/$output.def $build/${output}_failed.def
+        error "$::stage: [llength $open] nets still open after routing them again: [join $open {, }]"
+    }
+}
 set after [mode_figures "after route, extracted"]
 report_checks -corner slow -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 \
     > $build/${output}_setup.rpt
@@ -899,6 +924,7 @@ foreach {label first last} [list \
 foreach {label value} [list \
         "hold delay cells" $::hold_pads \
         "nets rerouted" $unrouted \
+        "open nets routed again" $reopened \
         "router violations" $violations] {
     puts $summary [format "%-32s %12s" $label $value]
 }

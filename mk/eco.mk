@@ -26,6 +26,16 @@ eco: $(BUILD_DIR)/eco.odb
 $(BUILD_DIR)/antenna.odb: $(BUILD_DIR)/route.odb flow/antenna.tcl flow/load.tcl $(BUILD_DIR)/antenna.settings
 	$(call stage,antenna,ANTENNA_IN=route ANTENNA_OUT=antenna $(OPENROAD_RUN) flow/antenna.tcl)
 
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/antenna.odb $(SDC_FUNC) $(SDC_SHIFT) flow/eco.sh flow/eco.tcl flow/antenna.tcl flow/load.tcl \
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/antenna.odb $(SDC_FUNC) $(SDC_SHIFT) flow/eco.sh flow/eco.tcl flow/antenna.tcl flow/load.tcl flow/open_nets.tcl \
 		$(BUILD_DIR)/eco.settings
 	$(call stage,eco,OPENROAD_RUN="$(OPENROAD_RUN)" flow/eco.sh)
+
+# Check a routed database for open nets, as the ECO does after its route: OPEN_NETS_DB and a SPEF
+# extracted from it, OPEN_NETS_SPEF
+.PHONY: open-nets
+OPEN_NETS_DB ?= $(BUILD_DIR)/eco.odb
+OPEN_NETS_SPEF ?= $(lastword $(sort $(wildcard $(BUILD_DIR)/eco_*_parasitics/after/nominal.spef)))
+open-nets:
+	@test -f "$(OPEN_NETS_DB)" -a -f "$(OPEN_NETS_SPEF)" || \
+		{ echo "open-nets: give OPEN_NETS_DB and OPEN_NETS_SPEF, a database and a SPEF extracted from it" >&2; exit 1; }
+	OPEN_NETS_DB=$(OPEN_NETS_DB) OPEN_NETS_SPEF=$(OPEN_NETS_SPEF) $(OPENROAD_RUN) flow/check_open_nets.tcl
