@@ -324,6 +324,12 @@ layout came back up to 640 um longer. It stops once the skew is within 0.25 ns a
 under the wide rule, before the ECO's timing repairs, and a further ECO round, up to three in all, runs where
 the extracted result is still outside those two figures. A net routed again in the finished layout comes out
 longer than it was, so the ECO leaves every other clock net's wire as it is.
+The router can still move another net's wires, a clock trunk's among them, and on the ninth release 1.2 layout
+it opened one that it had not been asked to route without reporting it. Each ECO round therefore extracts its
+routed result and reads every net's connectivity on that extraction (flow/open_nets.tcl): a driver whose
+parasitics reach only some of its loads, or a net with loads and no wires, is open. Such a net is routed again
+from its guides, once, and the result written and extracted again; a net still open stops the ECO. ``make
+open-nets`` runs the same check on any database with a SPEF extracted from it.
 
 Each SRAM's clock pin hangs on the input net of its own capture bank's clock gate. The SRAM is therefore clocked
 ahead of its capture registers by the gate and the gate's subtree, about 0.65 to 0.77 ns at the slow corner, and
