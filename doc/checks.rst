@@ -166,6 +166,13 @@ Failure on bad inputs
 ``make check-negative`` runs each check on a bad input made from the files in tests/checks and passes only when
 every check fails with its expected message.
 
+It also runs ``make open-nets``, the flow's connectivity check that each closure ECO round makes on its routed
+result (flow/open_nets.tcl; doc/spec.rst, clock tree), which is not an own check of the finished layout: sign-off's
+routing, parasitics and LVS checks judge that. With a net's parasitics taken out, the net's driver has loads and
+no parasitics, and the check names the net as open. Its other case, a driver whose parasitics reach only some of
+its loads, was seen on the ninth release 1.2 layout's ECO result, where it named clknet_668
+(runs/power_recovery.rst).
+
 .. list-table::
    :header-rows: 1
    :widths: 20 45 35
@@ -203,6 +210,9 @@ every check fails with its expected message.
    * - ``check-stall``
      - the functional SDC with 9 ns of setup uncertainty on ``core_clk`` (stall_tight.sdc)
      - negative slack
+   * - ``open-nets``
+     - the final database with the slow SPEF without the net of ``clk`` (clock_cut_root.awk)
+     - open nets in ... : clk
 
 What sign-off covers instead
 ----------------------------

@@ -124,5 +124,8 @@ check-negative: $(NETLIST)
 	scripts/expect_failure.sh check-stall "negative slack" $(NEGATIVE)/stall.log \
 		env CHECK_DB=$(CHECK_DB) CHECK_CORNER=slow CHECK_SPEF_DIR=$(SPEF_DIR) SDC_FUNC=tests/checks/stall_tight.sdc \
 		$(OPENROAD_CHECK) scripts/timing/stall_report.tcl || failed=$$((failed + 1)); \
-	if [ $$failed -ne 0 ]; then echo "check-negative: FAIL, $$failed of 10 bad inputs did not fail as expected"; exit 1; fi; \
-	echo "check-negative: PASS, all 10 bad inputs fail as expected"
+	scripts/expect_failure.sh open-nets "open nets in .*: clk$$" $(NEGATIVE)/open_nets.log \
+		$(MAKE) -s open-nets OPEN_NETS_DB=$(CHECK_DB) OPEN_NETS_SPEF=$(NEGATIVE)/spef_cut/slow_cut.spef \
+		|| failed=$$((failed + 1)); \
+	if [ $$failed -ne 0 ]; then echo "check-negative: FAIL, $$failed of 11 bad inputs did not fail as expected"; exit 1; fi; \
+	echo "check-negative: PASS, all 11 bad inputs fail as expected"
