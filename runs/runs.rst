@@ -248,3 +248,14 @@ too. A run whose stage did not produce a figure says so.
      - 0
      - 0
      - 863,233 (53.1%)
+   * - tenth layout: the ninth layout's antenna database through the ECO with its connectivity check, in a
+       clone of a3287b3 (:doc:`power_recovery`)
+     - sign-off, SIGNOFF FAIL only on rebuilt and record (release 1.1's views and figures); own checks pass,
+       core clock 1.697 to 1.946 ns at slow, worst clock slew 136.8 ps at typical, 62.94 mW; its views committed
+       in 5e0ecf4
+     - +0.109
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 863,212 (53.1%)
