@@ -78,7 +78,7 @@ Stall and broadcast nets
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The specification names the stall and the shift and weight broadcasts as the block's timing risks. On the
-signed-off release 1.0 layout (runs/release_1_0.rst), at the slow corner on sign-off's extraction,
+signed-off release 1.2 layout (runs/release_1_2.rst), at the slow corner on sign-off's extraction,
 scripts/timing/stall_report.tcl (``make check-stall``) read:
 
 .. list-table::
@@ -90,24 +90,24 @@ scripts/timing/stall_report.tcl (``make check-stall``) read:
      - worst-slack pin and path
      - transition (ns)
      - worst-transition pin
-   * - ``stall`` (3 nets, 19 loads)
-     - 1.955
-     - ``fanout22835/A`` on net22818, from ``u_detector.stall_reg/Q`` to ``u_line_buffer.g_bank[0].u_sram.u_macro/A_MEN``
-     - 0.318
-     - ``u_detector.cell_4972/S``
-   * - ``bcast_shift`` (464 nets, 2,936 loads)
-     - 4.105
-     - ``fanout20097/A`` on ``u_shift_gather.bcast_shift[2]``, from ``u_shift_gather.bcast_shift[2]_reg/Q`` to ``u_shift_gather.shift_a_bins[273]_reg/D``
-     - 0.438
-     - ``fanout20068/A`` on net20079
-   * - ``bcast_weight`` (54 nets, 294 loads)
-     - 0.340
-     - ``fanout19201/A`` on ``bcast_weight[4]``, from ``u_shift_gather.bcast_weight[4]_reg/Q`` to ``g_lane[0].u_lane.product[15]_reg/D``
-     - 0.347
-     - ``g_lane[0].u_lane.cell_336/B`` on net19204
+   * - ``stall`` (4 nets, 21 loads)
+     - 1.551
+     - ``fanout20171/A``, from ``u_detector.stall_reg/Q`` to ``u_line_buffer.g_bank[0].u_sram.u_macro/A_MEN``
+     - 0.181
+     - ``u_detector.cell_4901/A`` on net20152
+   * - ``bcast_shift`` (451 nets, 2,923 loads)
+     - 4.053
+     - ``fanout18147/A`` on ``u_shift_gather.bcast_shift[3]``, from ``u_shift_gather.bcast_shift[3]_reg/Q`` to ``u_shift_gather.shift_a_bins[189]_reg/D``
+     - 0.512
+     - ``fanout18147/A`` on ``u_shift_gather.bcast_shift[3]``
+   * - ``bcast_weight`` (55 nets, 295 loads)
+     - 0.339
+     - ``wire17369/A`` on ``bcast_weight[3]``, from ``u_shift_gather.bcast_weight[3]_reg/Q`` to ``g_lane[1].u_lane.product[15]_reg/D``
+     - 0.360
+     - ``fanout17366/A`` on net17351
 
-The weight broadcast comes within 20 ps of the block's worst path (+0.321 ns at the slow corner); the stall and
-the shift broadcast keep more than 1.9 ns.
+The weight broadcast keeps 0.339 ns, 0.23 ns more than the block's worst path (+0.109 ns at the slow corner); the
+stall and the shift broadcast keep more than 1.5 ns.
 
 Clocks, resets and supplies
 ---------------------------
@@ -217,7 +217,7 @@ The arcs include the block's clock tree. Each model gives the earliest and the l
 the registers, and the port budgets count from the reference register's arrival, which lies near the mean (see
 the boundary constraints above). The budgets therefore hold when your tree reaches ``clk`` and ``hclk`` that much
 earlier than the registers that exchange data with the block.
-hpf_clock_latency.rst gives the figures of each build. On the release 1.0 layout (runs/release_1_0.rst),
+hpf_clock_latency.rst gives the figures of each build. On the release 1.2 layout (runs/release_1_2.rst),
 from scripts/handoff/latency_table.tcl, they were:
 
 .. list-table:: Clock arrival at the registers, from the clock pin (ns)
@@ -230,24 +230,24 @@ from scripts/handoff/latency_table.tcl, they were:
      - latest
    * - slow_1p08V_125C
      - ``core_clk``
-     - 0.975
-     - 1.703
-     - 1.818
+     - 0.939
+     - 1.601
+     - 1.722
    * - slow_1p08V_125C
      - ``hclk``
-     - 0.339
-     - 0.346
-     - 0.354
+     - 0.441
+     - 0.459
+     - 0.477
    * - fast_1p32V_m40C
      - ``core_clk``
-     - 0.436
-     - 0.747
-     - 0.801
+     - 0.423
+     - 0.707
+     - 0.789
    * - fast_1p32V_m40C
      - ``hclk``
-     - 0.149
-     - 0.157
-     - 0.160
+     - 0.185
+     - 0.191
+     - 0.197
 
 Test and reset budgets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -138,6 +138,12 @@ which brings them from 8,173 to about 1,240. The function was neither padded nor
    * - total without buffers and ties
      - 37,775
 
+Release 1.2's RTL, with the ingest's assembly and hold registers gated (Power, clock gating), synthesizes to
+35,856 cells without buffers and ties: ``u_ingest`` 7,486, since the gated registers have no load enable of their
+own, ``u_line_buffer`` 1,108, ``u_shift_gather`` 6,919, ``u_weight_table`` 465, the lanes 12,704, ``u_detector``
+5,389, ``u_ahb_regs`` 1,524, ``u_image_pipe`` 258 and the top level 3 (scripts/cell_counts.tcl on the
+synthesized netlist and placed database of the tenth release 1.2 layout's run, runs/power_recovery.rst).
+
 Line buffer
 ~~~~~~~~~~~
 
@@ -462,6 +468,8 @@ the clock network, 9.93 mW in the combinational logic and 0.01 mW of leakage on 
 of the second layout's tree stage read 6.3% above its sign-off figure. The seventh layout, whose tree meets the
 insertion and skew targets, read 63.11 mW (clean clone of 561d48a): 26.37 mW in the SRAMs, 19.05 mW in the
 registers, 7.75 mW in the clock network, 9.94 mW in the combinational logic and 0.01 mW of leakage.
+Release 1.2 (runs/release_1_2.rst) reads 62.94 mW, 21% below release 1.0: 26.37 mW in the SRAMs, 19.05 mW in the
+registers, 7.55 mW in the clock network, 9.97 mW in the combinational logic and 0.01 mW of leakage.
 
 Clock gating
 ~~~~~~~~~~~~

@@ -259,3 +259,11 @@ too. A run whose stage did not produce a figure says so.
      - 0
      - 0
      - 863,212 (53.1%)
+   * - release 1.2, clean clone of 5e0ecf4 (:doc:`release_1_2`)
+     - sign-off, SIGNOFF PASS at 62.94 mW; own checks pass
+     - +0.109
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 863,212 (53.1%)

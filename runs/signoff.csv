@@ -2,16 +2,16 @@ name,figure,value
 hpf,bench_cycles_per_pixel,20
 hpf,bench_first_result_ns,8660.2
 hpf,bench_last_result_ns,231078
-hpf,cell_area_um2,948519
+hpf,cell_area_um2,863212
 hpf,core_area_um2,3.89018e+06
 hpf,die_area_um2,3.97789e+06
 hpf,excepted_endpoints,2600
 hpf,exceptions,16
-hpf,hold_slack_ns,0.051446
+hpf,hold_slack_ns,0.049791
 hpf,max_delays_ns,28.695
 hpf,period_ns,8.695
-hpf,power_mw,80.0827
-hpf,setup_slack_ns,0.320507
-hpf,synth_cells,45968
-hpf,timed_endpoints,31730
-hpf,wire_length_um,3.94013e+06
+hpf,power_mw,62.9374
+hpf,setup_slack_ns,0.108758
+hpf,synth_cells,44049
+hpf,timed_endpoints,31770
+hpf,wire_length_um,3.80683e+06
