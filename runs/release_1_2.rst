@@ -127,10 +127,25 @@ with its SPEF, one corner a session (build/handoff/sdc_check.txt)::
 ``make chip-trial`` on the committed views (:doc:`chip_trial`) routed all 600 pins with 0 overflow and 0
 detailed-routing violations, and each antenna control net and timing model outcome was as expected. It was run
 in the development checkout on the views of 5e0ecf4, not in the release clone; runs/chip_trial_edge.png is its
-picture. ``make check-negative`` was not run on the release build; its new open-nets case was run by hand on the
-tenth layout's final database and sign-off SPEF, where it failed as required (runs/power_recovery.rst).
+picture. ``make check-negative`` of commit 4ea905a was run in a clean clone on a copy of the release build, and each of
+its bad inputs failed as required, the hand-off checks' seven and the own checks' eleven, among them the new
+case of the ECO's connectivity check (``open-nets ... 1 open nets in build/flow/final.odb: clk``).
 
 Release run
 -----------
 
-RELEASE_RUN
+``signoff run signoff/hpf.toml --release`` ran in the project's main checkout at commit 4ea905a, the record
+commit after the release commit 5e0ecf4, with build/ linked to a copy of the release build. The locked limits,
+the recorded figures in runs/signoff.csv and the committed views were compared:
+
+::
+
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  slack        42 of 42 items passed, 98 s
+   PASS  drc          3 of 3 items passed, 648 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS hpf: 31 passed; not applicable: frozen, levels, faults
+
+This section was added in the commit after 4ea905a, since a commit cannot carry the result of a run on itself.
