@@ -219,7 +219,9 @@ Rows G1 to G4 are the hazards of the ingest's clock gating.
      - A fix that breaks a bench bar is reworked or dropped, with its lost saving counted. Only an item that
        needs a change of the bench is listed, and the release then waits for the bench.
      - runs/ingest_gating.rst (mutant and coverage bars held, one control mutant undecided, G4);
-       ``signoff run --release`` on the release 1.2 build, not yet run
+       ``signoff run signoff/hpf.toml --release`` in the main checkout at 4ea905a on the release 1.2 build:
+       SIGNOFF PASS, 31 passed, no pending row, with lock, bench, coverage and mutants (26 of 30, control 19 of
+       20) passing (run record Release 1.2, section Release run)
    * - 1.2-P2
      - Most of the planned gating exists already: every lane flop is behind a gate, every shift-gather flop but
        ``frame_threshold`` is gated, and each gate drives its own subtree.
@@ -248,8 +250,11 @@ Rows G1 to G4 are the hazards of the ingest's clock gating.
      - minor
      - Every ingest enable is decoded from ``core_clk`` registers through a few gates, no stream input reaches
        one, and the gate's latch holds the enable while the clock is high.
-     - sign-off's clock-gating setup and hold checks in both modes at every corner, not yet run: the first
-       layout with the gated ingest stopped at global route (runs/power_recovery.rst)
+     - sign-off's slack check, which times the enable of every clock gate for setup and hold, in both modes at
+       every corner: passed in the release 1.2 record run (clean ``make signoff SIGNOFF_FLAGS=--record`` of
+       5e0ecf4, SIGNOFF PASS, slack 42 of 42) and again in the release run at 4ea905a, whose reports give the
+       20 ingest gates at least +3.767 ns of setup at slow and +0.406 ns of hold at fast, each enable from a
+       ``core_clk`` register
    * - G4
      - The equivalence proof of the control mutant ``!stall`` stuck at 1 in ``u_detector.u_group_gate`` ends
        undecided at its time limit with the hold registers gated, where it was proved equivalent before, so it

@@ -372,6 +372,43 @@ a leaf and see no skew at all. The insertion target follows from the tree's dept
 of any two registers' clock paths within about 0.1 ns. The project's own clock check (:doc:`checks`) holds the
 routed, extracted trees to these targets and fails ``make signoff`` where a figure is over.
 
+The slew target is the sign-off command's own bar for clock pins (``clock_slew_ps`` in ``signoff help limits``),
+which is defined at the typical corner. Neither the requirements nor the locked limits give a clock slew, and
+the SDC bounds every pin to 1 ns with no ``set_max_transition -clock_path`` limit, so no clock slew limit applies
+at the slow or fast corner. Sign-off reads the registers' clock pins only. The project's check holds every pin of
+both trees to 150 ps at typical, buffers, gates and diodes included, and would hold them at every corner to a
+clock-path limit if the SDC set one. The builder sizes the tree on its slow-corner slews (above), and the routed
+tree reads higher at slow than at typical, because at 1.08 V and 125 C each driver gives less current into the
+same wire and pin load. The kit's tables put slow slews at about 1.5 times the typical ones.
+
+The release 1.2 record run (one clean ``make signoff SIGNOFF_FLAGS=--record`` of 5e0ecf4) read the following
+worst slews with ``check-clock-skew`` over the 11,104 pins of both trees, on sign-off's extracted parasitics.
+The figures are the same in ``func`` and ``shift``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 40 20
+
+   * - corner
+     - worst slew
+     - pin
+     - limit
+   * - slow, 1.08 V, 125 C
+     - 196.9 ps
+     - ``u_ingest.prv_hold_hist[177]_reg/CLK``
+     - none
+   * - typical, 1.20 V, 25 C
+     - 136.8 ps
+     - ``u_ingest.u_sen_hold_gate.u_gate/CLK``
+     - 150 ps
+   * - fast, 1.32 V, -40 C
+     - 112.8 ps
+     - ``u_ingest.u_sen_hold_gate.u_gate/CLK``
+     - none
+
+On the same build sign-off's clocks check read 117.0 ps at typical over the registers' clock pins, also at
+``u_ingest.prv_hold_hist[177]_reg/CLK`` (the release run at 4ea905a reports the pin).
+
 ``rst_n`` reaches the core through ``hpf_reset_sync``, which asserts at once and releases after two ``clk`` edges.
 The core never uses ``hresetn``. In scan mode both reset synchronizers are bypassed.
 

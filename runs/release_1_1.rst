@@ -7,9 +7,9 @@ the abstract, and a chip-level routing trial of the abstract (:doc:`chip_trial`)
 sign-off reads and no flow stage up to build/flow/final.odb changed. The views in views/ were written by
 ``make handoff`` on the release 1.0 layout and committed in e8acc66 before the release build.
 
-The release build was one ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of e8acc66 under
-/var/cache, on 8 threads, with nothing pulled into the clone while it ran. It gave ``SIGNOFF PASS hpf`` and
-every own check passed. This record follows in the next commit, which changes only the README and runs/.
+The release build was one ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of e8acc66 outside the
+project's workspace, on 8 threads, with nothing pulled into the clone while it ran. It gave ``SIGNOFF PASS hpf``
+and every own check passed. This record follows in the next commit, which changes only the README and runs/.
 
 Stages
 ------

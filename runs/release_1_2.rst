@@ -7,12 +7,12 @@ margins by net class, and a closure ECO that checks every net's connectivity aft
 views/ were written by ``make handoff`` on the tenth release 1.2 layout (runs/power_recovery.rst) and
 committed in 5e0ecf4 before the release build.
 
-The release build was one ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 5e0ecf4 under
-/var/cache, on 8 threads, with nothing pulled into the clone while it ran. It gave ``SIGNOFF PASS hpf``, with
-``power_mw`` 62.94 against the goal of at most 68 mW, and every own check passed. Its route, antenna and final
-DEF files are identical to the tenth layout's, as expected with unchanged inputs and a flow that repeats
-exactly at 8 threads. This record follows in later commits, which change only documents, records and the
-project's checks outside the build.
+The release build was one ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 5e0ecf4 outside the
+project's workspace, on 8 threads, with nothing pulled into the clone while it ran. It gave ``SIGNOFF PASS hpf``,
+with ``power_mw`` 62.94 against the goal of at most 68 mW, and every own check passed. Its route, antenna and
+final DEF files are identical to the tenth layout's, as expected with unchanged inputs and a flow that repeats
+exactly at 8 threads. This record follows in later commits, which change only documents, records and the project's
+checks outside the build.
 
 runs/hpf_routed.png and runs/hpf_congestion.png were drawn from this build by flow/images.py (the recipe of
 ``make images``), from its final GDS and global-route usage.
