@@ -69,7 +69,7 @@ $(eval $(call settings,gds,$(GDS_SETTINGS)))
 
 FORCE:
 
-.PHONY: all synth floorplan scan pdn place grt-trial flow-ci cts grt route final gds images signoff clean-flow
+.PHONY: all synth floorplan scan pdn place grt-trial flow-ci cts grt route final gds images signoff signoff-base clean-flow
 
 all: grt-trial
 
@@ -140,26 +140,56 @@ runs/hpf_routed.png runs/hpf_congestion.png &: $(BUILD)/final.gds $(BUILD)/grt.o
 	$(call stage,images,$(PYTHON_EXE) flow/images.py $(BUILD)/final.gds $(KIT_KLAYOUT)/sg13g2.lyp \
 		$(BUILD)/grt_usage.txt runs/hpf_routed.png runs/hpf_congestion.png)
 
-# Sign-off of the routed block, then the project's own checks. The own checks run even after a failed
-# sign-off, so that one run shows every miss. Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
+# Sign-off of release 1.2 and of the saturation count ECO on it, each followed by the project's own checks.
+# Every part runs even after a failed one, so that one run shows every miss. Give SIGNOFF_FLAGS=--record
+# to renew runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-# Sign-off compares the committed hand-off views with the ones built here
+# Parts of a sign-off call make by this name. Make runs a line that names $(MAKE) itself even under -n, and
+# such a line would start the sign-off runs beside it.
+SIGNOFF_MAKE = $(MAKE) --no-print-directory
+
+# The two sign-off runs take turns, since each renews its own rows of runs/signoff.csv under --record
+SIGNOFF_RUN = mkdir -p build && flock build/signoff.lock signoff run
+
+# Run one part of a sign-off and add its name to failed if it fails
+define signoff_part
+echo "== $(1): started $$(date +%T)"; \
+start=$$(date +%s); \
+if $(2); then \
+	echo "== $(1): passed in $$(( $$(date +%s) - start )) s"; \
+else \
+	echo "== $(1): FAILED in $$(( $$(date +%s) - start )) s"; \
+	failed="$$failed $(1)"; \
+fi;
+endef
+
+# Once release 1.2 and its views are built, its sign-off and the ECO's chain need nothing of each other,
+# so they run side by side, each line marked with its configuration. Sign-off compares the committed
+# hand-off views with the ones built here.
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds handoff
-	@status=0; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
-	if ! $(MAKE) -n own-checks > /dev/null 2>&1; then \
-		echo "signoff: FAIL, the target own-checks does not exist, so the project's own checks did not run" >&2; \
+	$(MAKE) --no-print-directory -k -j2 signoff-base signoff-sat-count
+
+signoff-base: $(BUILD)/final.odb $(BUILD)/final.gds handoff
+	@( failed=""; \
+	$(call signoff_part,signoff-$(DESIGN),$(SIGNOFF_RUN) signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)) \
+	if ! $(SIGNOFF_MAKE) -n own-checks > /dev/null 2>&1; then \
+		echo "signoff-base: FAIL, the target own-checks does not exist, so the project's own checks did not run"; \
 		exit 1; \
 	fi; \
-	$(MAKE) own-checks || status=1; \
-	exit $$status
+	$(call signoff_part,own-checks,$(SIGNOFF_MAKE) -k own-checks) \
+	if [ -n "$$failed" ]; then echo "signoff-base: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff-base: every part passed" ) 2>&1 | sed -u 's/^/$(DESIGN) | /'
 
 clean-flow:
 	rm -rf $(BUILD)
 
 # Antenna repair and closure ECO on the routed database
 include mk/eco.mk
+
+# Functional ECOs on the released layout
+include mk/sat_count.mk
+include mk/sat_count_signoff.mk
 
 # Hand-off views of the routed block
 include mk/handoff.mk

@@ -80,6 +80,17 @@ from ``SPEF_DIR`` (default build/signoff/hpf/parasitics, one file for each corne
 slow_1p08V_125C.spef). The stall report estimates them from placement when they are missing, and every figure
 it prints then says ESTIMATED. The clock check fails without them.
 
+Both layouts
+~~~~~~~~~~~~
+
+``make signoff`` runs the own checks on both layouts. ``make own-checks`` runs them on release 1.2's layout in
+build/flow, as above. ``make sat-count-own-checks`` (mk/sat_count_signoff.mk) runs the same targets on the
+layout of the saturation count ECO (release 1.3) in build/sat_count/flow, with build/checks_sat_count as the
+work folder and the parasitics of that layout's sign-off run (build/signoff/hpf_sat_count/parasitics). The reset check then reads the patched RTL
+in build/sat_count/src/rtl, and the scan check compares against the ECO's chain list
+(build/sat_count/flow/scan_chains.txt), in which core chain 9 is 40 flops longer than in release 1.2. The number
+of chains and the limits are the same for both layouts.
+
 Scan shift
 ~~~~~~~~~~
 
@@ -164,7 +175,8 @@ Failure on bad inputs
 ---------------------
 
 ``make check-negative`` runs each check on a bad input made from the files in tests/checks and passes only when
-every check fails with its expected message.
+every check fails with its expected message. The bad inputs are made from release 1.2's build only (its netlist,
+RTL, databases and SPEF). No negative case runs on the ECO's layout or on the patched RTL.
 
 It also runs ``make open-nets``, the flow's connectivity check that each closure ECO round makes on its routed
 result (flow/open_nets.tcl; doc/spec.rst, clock tree), which is not an own check of the finished layout: sign-off's
@@ -213,6 +225,37 @@ its loads, was seen on the ninth release 1.2 layout's ECO result, where it named
    * - ``open-nets``
      - the final database with the slow SPEF without the net of ``clk`` (clock_cut_root.awk)
      - open nets in ... : clk
+
+Scripts of the saturation count ECO
+-----------------------------------
+
+The ECO (flow/sat_count_eco.tcl) uses three scripts that are not checks. Each prints what it did and stops with a
+message on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - script
+     - what it does
+   * - scripts/eco/patched_design.py
+     - Rewrites the design description of the patched copy (build/sat_count/src/design.json) so that every
+       source, bench file, include folder, data file and the model point at the copy, and adds the copy's case
+       folder to every bench run as ``+cases=``. Sign-off therefore names the patched bench's runs with both
+       plusargs, and the power workload of signoff/hpf_sat_count.toml is ``test=workload,cases=cases``.
+   * - scripts/eco/cone_patch.py
+     - Reads the patched synthesized netlist and the slow Liberty, and finds the changed registers by the
+       patterns of ``SAT_COUNT_REGISTERS`` (mk/sat_count.mk). From each register's D pin it walks back through
+       the logic to registers, ports and constants, and writes the registers, the cells of their input cones
+       and the leaves to build/sat_count/flow/patch.json. Each leaf carries its driver or the register pins that
+       it reaches, by which the ECO finds it in the layout. The script fails when a pattern matches no register
+       or a leaf can be found neither way.
+   * - scripts/eco/frozen_except.py
+     - Reads the ECO's cell list and summary (sat_count_cells.txt and sat_count_summary.txt in
+       build/sat_count/flow) and rewrites signoff/hpf_sat_count.toml. It writes the removed start cells into
+       the block of the frozen ``except`` list and sets the ``cells_added`` goal to twice the cells of changed
+       logic. It fails when the ECO resized a start cell, since each such cell needs a written reason. You run
+       it after an ECO run that changes the cell list, and commit the configuration.
 
 What sign-off covers instead
 ----------------------------

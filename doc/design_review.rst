@@ -7,7 +7,12 @@ the fix or the reason for none, and the test or run that covers it. Testbench ru
 (tb/README.rst lists them). Rows R1 to R5 come from the second reading, rows P1 to P7 from the first whole
 sign-off runs of the layout, rows H1 to H3 from the review of the plan for release 1.1 (hand-off views), and rows 1.2-P1 and 1.2-P2 from
 the review of the plan for release 1.2 (power recovery), whose own names P1 and P2 are kept after the release.
-Rows G1 to G4 are the hazards of the ingest's clock gating.
+Rows G1 to G4 are the hazards of the ingest's clock gating. Rows E1 to E5 come from the review of the plan for
+release 1.3, which adds the SAT_COUNT register as a functional ECO on the routed release 1.2 layout, and rows X1
+to X9 are the hazards of that ECO (flow/sat_count_eco.tcl). Where a row names the release 1.3 record build, it
+means a clean ``make signoff SIGNOFF_FLAGS=--record`` with its record in runs/eco_sat_count.rst. Figures marked
+as the trial come from the ECO on the release 1.2 build (runs/eco_sat_count.rst), which ran the same script on
+the same inputs.
 
 .. list-table::
    :header-rows: 1
@@ -264,3 +269,117 @@ Rows G1 to G4 are the hazards of the ingest's clock gating.
        and the testbench's own list of survivors already names this mutant. Gating only the banks would clear it
        and leave 959 flops on the free clock.
      - sign-off's mutants check (runs/ingest_gating.rst)
+   * - E1
+     - The latest ``core_clk`` register of release 1.2 (``u_ahb_regs.frame_count[18]_reg``) arrives at 1.946 ns
+       against the 2.00 ns insertion target at slow, beside where the new flops go. A clock net that takes new
+       loads is routed again and can come back much longer (clknet_239 grew from 927 to 1,571 um in release
+       1.2's layout), and release 1.2 met its insertion by sizing tree buffers, which a frozen tree forbids.
+     - serious
+     - The new flops take their clock from a branch buffer and leaf buffers of their own, hung on a short net
+       from a tree node with a free load and an early arrival. A start buffer that must still be sized is named
+       in the frozen ``except`` list with its reason.
+     - check-clock-skew on the ECO's layout, and sign-off's frozen ``clock_tree`` and clocks checks on
+       signoff/hpf_sat_count.toml, in the release 1.3 record build. Trial: no start clock buffer sized, latest
+       register 1.946 ns before and 1.958 ns after, skew 0.249 and 0.248 ns on the ECO's own extraction
+   * - E2
+     - The ECO had no repair step. The new flops load ``scan_en``, the core reset and their enables, on nets held
+       at a fanout of 8 with +0.050 ns of hold at fast, and a scan link between leaves can need a delay cell.
+       The closure ECO's repair locks only cells whose master is unchanged, so a resized start cell can move in
+       legalization and fail the frozen placement.
+     - serious
+     - A repair step that only inserts buffers and delay cells, with every start cell locked and dont_touch,
+       hold repaired in both modes at fast, and the connectivity check after each route. The repair cells count
+       in the cells-added goal.
+     - sign-off's electrical, slack and frozen placement checks on the ECO's layout in the release 1.3 record
+       build. Trial: 0 cells resized, 0 moved, 686 added against a goal of at most 1,230
+   * - E3
+     - The lock compares tb/ and tests/cases/, which the ECO's configuration does not run, since its bench is the
+       patched copy. A hunk that loosens an existing check would pass every bench check, and a bench written in
+       the same patch as the RTL is not written by someone other than the RTL's author.
+     - serious
+     - The bench, model and case changes are a patch of their own (eco/sat_count_bench.patch), written by
+       someone other than the RTL patch's author. It changes existing lines only where release 1.3 answers differently (0x018
+       was unmapped), and the record lists each such hunk with its reason. The base bench stays locked.
+     - the list of hunks in runs/eco_sat_count.rst, and the lock check of signoff/hpf.toml
+   * - E4
+     - The design check allows twelve bench runs, and design.json already has twelve, so a new run fails it.
+     - minor
+     - The new case and accesses join the existing runs ``mixed``, ``resets`` and ``ahb``.
+     - sign-off's design check on signoff/hpf_sat_count.toml in CI
+   * - E5
+     - The early check was left out of CI on the grounds that the ECO needs a routed base, but ``signoff run
+       --early`` runs on a synthesized netlist.
+     - minor
+     - CI runs the early check on the patched synthesized netlist of the ECO's configuration.
+     - CI's sat-count-early step (``signoff run signoff/hpf_sat_count.toml --early
+       build/sat_count/synth/synth.v``)
+   * - X1
+     - The sweep of cells that drive nothing after the rewiring removes a start cell that is still in use, or
+       one that was already dead in release 1.2, and the frozen check then fails or a function is lost.
+     - serious
+     - Only cells that became dead in this ECO are removed, repeated until none is left, together with the
+       antenna diodes of their nets. scripts/eco/frozen_except.py writes the list of removed cells from the
+       ECO's cell list into the frozen ``except`` list.
+     - sign-off's equiv and frozen placement checks on the ECO's layout, the latter also failing on an
+       ``except`` name that matches nothing. Trial: 330 cells removed, both checks passed
+   * - X2
+     - A leaf of a new cone is joined to the wrong net among the copies of its signal that the start layout's
+       repeater trees carry.
+     - serious
+     - A leaf is taken where its register, port or tie drives it, and any other signal at the register pin
+       nearest the patch that already reads it (scripts/eco/cone_patch.py names each leaf).
+     - sign-off's equiv and gatesim checks on the ECO's final netlist. Trial: both passed, gatesim 24 of 24
+   * - X3
+     - A leaf buffer hung on a gated branch clocks the new flops only when that gate opens. On clknet_1585, a
+       delay-chain link below the weight table's clock gate, 16 registers differed in equivalence and the
+       gate-level counts were wrong.
+     - serious
+     - Only nets that reach the clock port through buffers alone are candidates for the branch.
+     - sign-off's equiv and gatesim checks on the ECO's layout in the release 1.3 record build
+   * - X4
+     - A start net over the fanout limit of 8 has no free load on any copy of its signal (``frame_done``), so a
+       start load (``u_ahb_regs.cell_1009``) is moved under a new buffer with the new loads, which adds a stage
+       to a path that release 1.2 timed without it.
+     - minor
+     - The start load nearest to the new ones shares their buffer, and the path is timed again in both modes.
+     - sign-off's slack check in func and shift. Trial: setup 0.109 ns before and 0.098 ns after at slow
+   * - X5
+     - The scan chain list is out of step with the layout after the 40 new flops are stitched into a core chain,
+       so the scan check passes against the old lengths or fails on a good layout.
+     - serious
+     - The ECO finds the chain by walking to its scan port and lengthens its line in its own chain list
+       (build/sat_count/flow/scan_chains.txt). The new flops form one run in core chain 9, between
+       ``u_ahb_regs.frame_count[14]_reg`` and ``frame_count[24]_reg``, with no new port.
+     - check-scan with the ECO's chain list, run by ``make sat-count-own-checks``
+   * - X6
+     - Clock nets routed again come back longer. A first complete ECO that compared only signal nets with the
+       start routed all 2,165 clock nets again and took the latest register from 1.946 to 1.970 ns. Trials read
+       over the extraction gave the new nets no parasitics, so a leaf predicted at 1.820 ns arrived at 1.988 ns
+       once routed.
+     - serious
+     - Only clock nets whose pins changed are routed again, at the tree's width where they are wide. Each trial
+       reads the new flops' offset from the latest register below the candidate net in the same placement
+       estimate and adds it to that register's extracted arrival, and a branch is kept only inside the window
+       of 1.72 to 1.88 ns at slow.
+     - check-clock-skew on the ECO's layout and sign-off's frozen ``clock_tree`` check
+   * - X7
+     - The incremental route opens a net that it was not asked to route and does not report it.
+     - serious
+     - flow/open_nets.tcl reads every net's connectivity on the extraction after each route, and an open net is
+       routed again from its guides once.
+     - flow/open_nets.tcl after each route of the ECO, and sign-off's parasitics, routing and lvs checks. Trial:
+       0 open nets, 0 router violations
+   * - X8
+     - The ECO removes the fill cells before its edits and fills the rows again after its route. The frozen
+       check does not keep ``base_layers``, so it does not catch a fault in the new fill around the new cells.
+     - minor
+     - None in the ECO, since the fill is placed by the closure ECO's own step. The layout is left to DRC, and
+       every start cell is held by the frozen placement.
+     - sign-off's drc check and frozen placement check on every start cell
+   * - X9
+     - The new loads and repair cells shrink the hold margin at fast.
+     - minor
+     - Hold is repaired with the ECO's margin in func and then in shift, by inserted cells only, with every
+       start cell dont_touch.
+     - sign-off's slack check at fast in func and shift. Trial: hold 0.050 ns before and 0.048 ns after at fast,
+       shift hold 0.248 ns at slow

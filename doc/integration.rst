@@ -131,6 +131,26 @@ The hand-off views are the GDS, the LEF abstract, the netlist, the SPEF, the SDC
 models for the slow and fast corners, each model written in a session with one corner loaded. The block's power
 pins are its TopMetal1 straps, and TopMetal2 is free for the chip grid.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 adds the read-only register SAT_COUNT (interface description, registers) as a functional ECO on the
+routed release 1.2 database. For release 1.3 you take the abstract, the timing models and the four boundary
+constraint files from views_sat_count/ (``hpf.lef``, ``hpf_slow.lib``, ``hpf_fast.lib``, ``hpf_func_slow.sdc``,
+``hpf_func_fast.sdc``, ``hpf_shift_slow.sdc`` and ``hpf_shift_fast.sdc``). The GDS, the netlist and the SPEF come
+from the ECO's build, written by ``make sat-count-handoff`` into build/sat_count/handoff from the ECO's layout
+(build/sat_count/flow/final.odb). The views are written and checked by the same steps as release 1.2's, which
+are described below. Release 1.2's views stay in views/.
+
+Compared with release 1.2's views, the timing models differ, and so do the boundary constraints, whose figures
+include the clock arrivals at the reference register. The abstract differs only in its obstructions. Its pin
+sections are identical, and the pin order and the outline are unchanged, because the ECO keeps the ports, the
+pin shapes and the outline frozen. Your floorplan and the routes to the block's edge therefore need no change.
+``make sat-count-chip-trial`` runs the chip-level trial described below on views_sat_count/.
+
+The stall and broadcast figures above and the clock latency table below are release 1.2's. The clock arrivals
+of release 1.3 are in build/sat_count/handoff/hpf_clock_latency.rst.
+
 View files and pin order
 ------------------------
 

@@ -219,6 +219,10 @@ Registers
 The registers are reached over AHB-Lite. Only 32-bit accesses (``hsize`` = 2) to word-aligned addresses are
 allowed. Unused bits read 0.
 
+The table gives the register map of release 1.3. Release 1.2 lacks SAT_COUNT and answers an access to 0x018 with
+ERROR, as it does for any unmapped address. The ID value is the same in both releases, so firmware that must run on
+either can tell them apart only by the response to a read of 0x018.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 16 10 16 48
@@ -258,6 +262,11 @@ allowed. Unused bits read 0.
      - RO
      - 0x00000000
      - frames whose last result has been taken from ``res_*``, wraps
+   * - 0x018
+     - SAT_COUNT
+     - RO
+     - 0x00000000
+     - bits 19:0 COUNT (saturated results of the last counted frame), bits 31:24 FRAME (FRAME_COUNT bits 7:0)
    * - 0x020 + 4j
      - WEIGHTj, j = 0 to 7
      - RW
@@ -267,6 +276,16 @@ allowed. Unused bits read 0.
 The weight entry for a source is selected by (class of the source - class of the center) mod 32. Entries are in
 sixteenths. BUSY is high from the cycle after the last beat of a pixel is taken until that pixel's result is taken from ``res_*``.
 ENABLE low closes both input streams and nothing else, so the pipeline drains.
+
+SAT_COUNT gives the number of saturated centers in a frame, and the laser power control in the firmware reads it
+once a frame. A result is counted when it is taken from ``res_*`` (``res_valid`` and ``res_ready`` high) with bit 47
+set. A result that waits under backpressure is not counted until it is taken. FRAME_COUNT and SAT_COUNT are updated
+together at the first rising edge of ``clk`` after the one at which a frame's last result is taken. FRAME_COUNT then
+counts the frame, and SAT_COUNT takes the frame's count as COUNT and the new bits 7:0 of FRAME_COUNT as FRAME. The
+register holds until the next frame's update, and FRAME tells you which frame COUNT belongs to. Read FRAME from
+SAT_COUNT rather than from FRAME_COUNT, because an update can fall between two separate reads. The largest frame
+(160 x 4,095) has 655,200 results, which COUNT holds without overflow. ENABLE low does not stop the count, and the
+results that drain are counted with their frame.
 
 Settings take effect at fixed points of a frame:
 
@@ -299,9 +318,9 @@ register's value at the moment the core executes it. An error is the two-cycle A
      - response
    * - read or write of a mapped register
      - OKAY after wait states
-   * - write to ID or FRAME_COUNT
+   * - write to ID, FRAME_COUNT or SAT_COUNT
      - OKAY, ignored
-   * - unmapped address, read or write
+   * - unmapped address (0x01C, or 0x040 and above), read or write
      - ERROR, no wait for the core
    * - ``hsize`` other than 2, or an address that is not word aligned
      - ERROR, no wait for the core
@@ -329,6 +348,12 @@ Requests that meet
      - the pipeline stalls, no result is lost or repeated
    * - hold register full and the pipeline stalled
      - the hold register keeps its histogram until a cycle without stall
+   * - SAT_COUNT read that the core executes in the ``clk`` cycle that ends at an update
+     - returns COUNT and FRAME from before the update, and a read executed one cycle later returns both new values
+   * - core reset after the edge at which a frame's last result is taken and before its update
+     - no update is made, and FRAME_COUNT and SAT_COUNT read 0 after the reset
+   * - first result of the next frame taken at the edge of an update
+     - counts for the next frame, and the update shows the finished frame's count without it
    * - write request already seen by the core when ``hresetn`` falls
      - the write is carried out whole, with the address and data that the slave held
    * - access whose data phase ends within two ``hclk`` edges after ``rst_n`` falls
@@ -343,9 +368,12 @@ A core reset (``rst_n`` low) clears the datapath and the registers and drops ``s
 ``res_valid``. The image bus passes through it unchanged. The AHB-Lite slave answers ERROR to every access while
 the core is in reset. After the reset both ingests discard beats until the next sof, so the neighbors need not be
 reset with the block. Results are bit-exact again from the first frame that both streams start after the reset.
+The core reset also clears the running count of the frame that it cuts. That frame is not counted, and the first
+frame that FRAME_COUNT and SAT_COUNT count is the first complete frame after the reset.
 
-A fabric reset (``hresetn`` low) resets the AHB-Lite slave only. The core runs on with its settings. After it,
-the slave answers the first transfer, with wait states until any handshake that was open has closed.
+A fabric reset (``hresetn`` low) resets the AHB-Lite slave only. The core runs on with its settings and its counts
+(FRAME_COUNT, SAT_COUNT and the running count of the current frame). After it, the slave answers the first transfer,
+with wait states until any handshake that was open has closed.
 
 .. list-table::
    :header-rows: 1

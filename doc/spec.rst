@@ -144,6 +144,11 @@ own, ``u_line_buffer`` 1,108, ``u_shift_gather`` 6,919, ``u_weight_table`` 465, 
 5,389, ``u_ahb_regs`` 1,524, ``u_image_pipe`` 258 and the top level 3 (scripts/cell_counts.tcl on the
 synthesized netlist and placed database of the tenth release 1.2 layout's run, runs/power_recovery.rst).
 
+These counts are those of release 1.2 and earlier. Release 1.3 adds the read-only register SAT_COUNT, which the
+interface description (doc/interface.rst) specifies, as a functional ECO on the routed release 1.2 layout. The
+ECO adds 40 flops in ``u_ahb_regs`` and replaces the input cones of the registers that it rewires, and its cell
+counts are in runs/eco_sat_count.rst.
+
 Line buffer
 ~~~~~~~~~~~
 
