@@ -267,3 +267,42 @@ too. A run whose stage did not produce a figure says so.
      - 0
      - 0
      - 863,212 (53.1%)
+   * - SAT_COUNT ECO on the release 1.2 build, first complete trial: leaves on the nearest branches, one of them
+       below the weight table's clock gate, every clock net routed again (:doc:`eco_sat_count`)
+     - ECO route on its own extraction; equivalence found 16 new registers differing and the gate-level runs
+       read wrong counts; latest clock register 1.970 ns
+     - +0.130
+     - 0.000
+     - +0.050
+     - not run
+     - not run
+     - not measured
+   * - SAT_COUNT ECO trial with a branch on clknet_1227, new nets estimated over the extraction
+       (:doc:`eco_sat_count`)
+     - ECO route on its own extraction; new flops at 1.988 ns against 1.820 ns estimated, skew 0.280 ns
+     - +0.089
+     - 0.000
+     - +0.049
+     - not run
+     - not run
+     - not measured
+   * - SAT_COUNT ECO trial with the branch on clknet_1290, in the main checkout at 3d1d251
+       (:doc:`eco_sat_count`)
+     - sign-off of hpf_sat_count: 27 passed, power and IR not run (workload named the base run), views not yet
+       committed; with both fixed 63.14 mW, IR and rebuilt pass; own checks and chip trial pass
+     - +0.098
+     - 0.000
+     - +0.047
+     - not reported by the incremental route
+     - 0
+     - 868,330 (53.2%)
+   * - release 1.3 build, clean clone of 3d1d251: release 1.2 rebuilt and the SAT_COUNT ECO on it
+       (:doc:`eco_sat_count`)
+     - sign-off, SIGNOFF PASS on hpf (62.94 mW) and on hpf_sat_count (63.14 mW, 686 cells added, none moved);
+       own checks pass on both layouts
+     - +0.098
+     - 0.000
+     - +0.047
+     - 0
+     - 0
+     - 868,330 (53.2%)
