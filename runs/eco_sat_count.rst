@@ -250,6 +250,26 @@ README.rst, runs/eco_sat_count.rst, runs/runs.rst and runs/signoff.csv only (``g
 record commit), so its build inputs are those of the build. ``signoff run --release`` on both configurations at
 the record commit, on this build, is recorded in the next section.
 
+.. image:: eco_sat_count_region.png
+   :width: 700
+   :alt: the ECO's region of the routed layout, with the 686 cells that the ECO added outlined in magenta
+
+runs/eco_sat_count_region.png was drawn from this build's final GDS and DEF by scripts/eco/eco_picture.py. It
+shows the 691 x 207 um around the added cells, which lie between the fabric registers in the west and the frame
+counter in the east.
+
+Release run
+-----------
+
+At the record commit b59f848, in the main checkout with build/ linked to a copy of the release build, both
+configurations passed the release bars, side by side::
+
+   SIGNOFF PASS hpf_sat_count: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS hpf: 31 passed; not applicable: frozen, levels, faults
+
+Each run included ``lock``, ``rebuilt`` (7 of 7) and ``record`` (18 of 18), with no pending row in either.
+``make sat-count-chip-trial`` on views_sat_count/ passed there too, with every outcome as expected.
+
 What failed on the way
 ----------------------
 

@@ -306,3 +306,13 @@ too. A run whose stage did not produce a figure says so.
      - 0
      - 0
      - 868,330 (53.2%)
+   * - release 1.3, ``signoff run --release`` on both configurations at b59f848 on the release build
+       (:doc:`eco_sat_count`)
+     - release sign-off, SIGNOFF PASS on hpf (31 passed) and hpf_sat_count (32 passed), record and rebuilt
+       included
+     - +0.098
+     - 0.000
+     - +0.047
+     - 0
+     - 0
+     - 868,330 (53.2%)
