@@ -114,11 +114,12 @@ Clocks, resets and supplies
 
 ``clk`` and ``hclk`` are asynchronous to each other, and the block needs no phase relation between them. Each
 enters at its south-edge pin into one ``sg13g2_buf_16`` beside the pin, so your clock driver sees one buffer input
-and a short wire. Both resets are asynchronous. Their minimum low times are given in the interface document's
-resets section, and the block retimes the release of each internally, so your reset network needs no timing to
-either clock beyond the bound of one ``core_clk`` period that the constraints give ``rst_n``. Hold ``scan_mode``
-low in mission mode. The tester raises it together with ``scan_en`` for shift, and it then bypasses both reset
-synchronizers, so that the tester drives every reset pin directly.
+and a short wire. Both resets assert asynchronously. Their minimum low times are given in the interface document's
+resets section. The block retimes the release of ``rst_n`` internally, so ``rst_n`` needs no timing beyond the bound
+of one ``core_clk`` period that the constraints give it. ``hresetn`` goes to the AHB-Lite slave's flops directly, so
+you must release it on an ``hclk`` edge, within the 9.0 ns AHB-Lite budget. Hold ``scan_mode`` low in mission mode.
+The tester raises it together with ``scan_en`` for shift, and it then bypasses the two synchronizers of ``rst_n``
+(one on each clock), so that the tester drives every reset pin directly.
 
 The block has one supply pair, VDD and VSS at 1.2 V, on its TopMetal1 straps. Connect every strap from your
 TopMetal2 grid through TopVia2. The block's own static drop, with the supply taken at every strap, is given in

@@ -32,7 +32,7 @@ Every output is driven from a flop. Widths are in bits.
      - in
      - 1
      -
-     - AHB-Lite fabric clock, 50 MHz, asynchronous to ``clk``
+     - AHB-Lite fabric clock, 50 MHz, asynchronous to ``clk``; it may stop while no transfer to the block is open
    * - ``hresetn``
      - in
      - 1
@@ -146,8 +146,9 @@ one companion frame of the same size in the same order, numbered with the sensor
 must send companion frames only for frames that run with temporal pooling.
 
 ``sen_ready`` and ``prv_ready`` are low while the core is in reset, while ENABLE is low, and while the ingest
-has no room. The ingest takes one beat a cycle while it has room for a histogram in assembly and one in its hold
-register. At the start of a frame the sensor ingest also waits for a free frame descriptor (two are kept).
+has no room. The readies follow ENABLE one ``clk`` cycle after the write takes effect. The ingest takes one beat a
+cycle while it has room for a histogram in assembly and one in its hold register. At the start of a frame the
+sensor ingest also waits for a free frame descriptor (two are kept).
 
 ``res_ready`` is used in the cycle of the transfer to empty the output register. The block stalls its
 pipeline for one cycle after each cycle in which ``res_valid`` is high and ``res_ready`` is low. A receiver may
@@ -186,7 +187,7 @@ Frame synchronization
 
 After a core reset, and whenever the beat that the count makes a frame's first arrives without sof, an ingest
 discards beats until one arrives with sof and takes it as beat 0 of pixel 0. A sof on any other beat is ignored.
-Each of these events sets the stream's sync error in STATUS.
+Every discarded beat and every ignored sof sets the stream's sync error in STATUS, also after a core reset.
 
 The sensor ingest samples FRAME_SIZE, TEMPORAL_EN and ``sen_frame`` when it takes a frame's first beat. Both ingests
 count that frame's histograms against the same sample.
@@ -251,7 +252,7 @@ either can tell them apart only by the response to a read of 0x018.
      - FRAME_SIZE
      - RW
      - 0x007800A0
-     - bits 7:0 WIDTH (3 to 160), bits 27:16 HEIGHT (3 to 4095)
+     - bits 7:0 WIDTH (3 to 160), bits 27:16 HEIGHT (3 to 4095); other bits are ignored on a write
    * - 0x010
      - THRESHOLD
      - RW
@@ -274,7 +275,8 @@ either can tell them apart only by the response to a read of 0x018.
      - entry 4j+n in bits 8n+4 to 8n, for n = 0 to 3
 
 The weight entry for a source is selected by (class of the source - class of the center) mod 32. Entries are in
-sixteenths. BUSY is high from the cycle after the last beat of a pixel is taken until that pixel's result is taken from ``res_*``.
+sixteenths. BUSY is high from the first rising edge of ``clk`` after the one that takes the last beat of a sensor
+pixel until the edge that takes that pixel's result from ``res_*``. Previous-frame histograms do not set it.
 ENABLE low closes both input streams and nothing else, so the pipeline drains.
 
 SAT_COUNT gives the number of saturated centers in a frame, and the laser power control in the firmware reads it
@@ -340,7 +342,8 @@ Requests that meet
 
    * - case
      - outcome
-   * - STATUS write of 1 to a sync error bit in the cycle in which a new error is seen
+   * - STATUS write of 1 to a sync error bit that takes effect at the first ``clk`` edge after the one that takes a
+       beat raising a new error
      - the bit stays set
    * - register write while a frame is running
      - used from the next frame, as listed under Registers
@@ -394,4 +397,6 @@ The first access after either reset ends may come in the first ``hclk`` cycle af
 ``rst_n`` rises, an access whose address phase is sampled at the first, second or third ``hclk`` edge gets ERROR,
 because the slave still sees the core in reset, and one from the fourth edge on is answered normally. After
 ``hresetn`` rises the first access is answered, with wait states until a handshake that the reset cut off has
-closed. The image bus stages have no reset, so an unknown value on them is flushed within two cycles.
+closed. If ``hresetn`` rises between the second and the third ``hclk`` edge after ``rst_n`` rises, an access sampled
+at the third edge is answered normally. The image bus stages have no reset, so an unknown value on them is flushed
+within two cycles.
